@@ -2,6 +2,8 @@
 
 include flow/config.mk
 -include flow/signoff.mk
+-include flow/views.mk
+-include flow/sim.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -18,7 +20,7 @@ export RTL_FILES RTL_INCLUDES
 REPORTS = $(BUILD_DIR)/reports
 LOGS    = $(BUILD_DIR)/logs
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan check-flow clean-flow FORCE
+.PHONY: synth floorplan pdn scan place cts route final ci-flow check-floorplan check-flow clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -26,6 +28,9 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 scan:      $(BUILD_DIR)/4_scan.odb
 place:     $(BUILD_DIR)/place.odb $(REPORTS)/place.png
+cts:       $(BUILD_DIR)/6_cts.odb
+route:     $(BUILD_DIR)/7_route.odb
+final:     $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(REPORTS)/final.png
 
 # Settings that a stage reads are kept in a file that changes only when they
 # do, so a new value reruns that stage and the ones after it.
@@ -43,6 +48,12 @@ $(BUILD_DIR)/floorplan.settings: FORCE
 
 $(BUILD_DIR)/place.settings: FORCE
 	$(call settings_file,$(PLACE_DENSITY) $(INPUT_BUFFER) $(OUTPUT_BUFFER) $(SCAN_FLOP_SIZES) $(SETUP_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER))
+
+$(BUILD_DIR)/cts.settings: FORCE
+	$(call settings_file,$(FAST_LIBS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SCAN_FLOP_SIZES))
+
+$(BUILD_DIR)/route.settings: FORCE
+	$(call settings_file,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_THREADS) $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS) $(RCX_RULES))
 
 # 1. Synthesis
 $(BUILD_DIR)/1_synth.v: flow/synth.tcl $(ABC_SCRIPT) $(DESIGN_JSON) $(RTL_FILES) $(BUILD_DIR)/synth.settings
@@ -75,6 +86,41 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/5_2_stitch.odb flow/place.tcl flow/load.tcl
 $(REPORTS)/place.png: $(BUILD_DIR)/place.odb flow/layout_image.py
 	rm -f $@
 	klayout -b -r flow/layout_image.py > $(LOGS)/place_image.log 2>&1
+	@test -s $@
+
+# 6. Clock trees, then setup and hold repair at both corners
+$(BUILD_DIR)/6_1_tree.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/cts.settings
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_tree.log
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_1_tree.odb flow/cts_repair.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/cts.settings
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/6_2_repair.log
+
+# 7. Global routing, repair and fill, then detailed routing
+$(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/route.settings
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_groute.odb flow/detail_route.tcl flow/load.tcl $(BUILD_DIR)/route.settings
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_2_droute.log
+
+# 8. Final database, netlist and GDS
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/7_route.odb flow/final.tcl flow/load.tcl $(BUILD_DIR)/route.settings
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/8_final.log
+
+$(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(BUILD_DIR))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(BUILD_DIR)/klayout.lyt
+	rm -f $@
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/8_gds.log
+	@test -s $@
+
+$(REPORTS)/final.png: $(BUILD_DIR)/final.def flow/layout_image.py
+	rm -f $@
+	LAYOUT_IMAGE_DEF=$(BUILD_DIR)/final.def LAYOUT_IMAGE_PNG=$@ LAYOUT_IMAGE_ROUTED=1 klayout -b -r flow/layout_image.py > $(LOGS)/final_image.log 2>&1
 	@test -s $@
 
 # Checks

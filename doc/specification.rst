@@ -626,10 +626,24 @@ margin. This outline is the working one until RTL freeze.
 Clock tree
 ----------
 
-A balanced trunk along the south band from the root at the south middle feeds
-the port registers, and a trunk up the middle feeds the macro band and the
-north band. Root and trunk are SLVT on M5 to M7. The SRAM clock pins are
-taken off the macro tree and hung on the register tree after it is built.
+The clk_dp root is the clock mux, placed and fixed right above clk_g4 and
+clk_g3 at the south middle, so both source clocks reach their gates over a few
+microns without buffers. The OR gate that joins the branches is an OR3x4 and
+drives the root buffer, a BUFx16f. From there the tree builder runs a buffered
+trunk up the middle to the centre of the sinks and a balanced H-tree down to
+clusters of about 20 registers. Every clock buffer is SLVT. The trunk and
+upper levels are estimated on M5 and routed on M4 to M7.
+
+The SRAM write clocks (the pattern tables' clk and the capture banks' wclk)
+are taken off the tree before it is built, because the builder would give
+them a tree of their own that runs well ahead of the registers beside them.
+Afterwards each one is connected to the nearest leaf net of the register
+tree. The capture banks' read clocks (rclk) stay on the hclk tree, which the
+builder grows from the hclk mux at the north middle.
+
+The clock gates of the register banks (ICG) are sinks of the builder's gate
+tree, which delays their inputs to line up the registers behind them with the
+ungated registers. The spread between those two groups is most of the skew.
 
 Budgets
 -------

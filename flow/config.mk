@@ -6,6 +6,7 @@ export DESIGN_JSON  ?= design.json
 export MATCH_UNITS  ?= 2
 export BUILD_DIR    ?= build/flow
 export THREADS       = 4
+export PYTHON_EXE   ?= python3
 
 # Kit
 export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -16,12 +17,14 @@ export SITE          = asap7sc7p5t
 VT_LEF_TAGS          = L R SL
 VT_LIB_TAGS          = LVT RVT SLVT
 export SC_LEFS       = $(foreach vt,$(VT_LEF_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export SLOW_LIBS     = $(foreach vt,$(VT_LIB_TAGS),\
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs          = $(foreach vt,$(VT_LIB_TAGS),\
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIBS     = $(call corner_libs,SS)
+export FAST_LIBS     = $(call corner_libs,FF)
 
 # Macros have a typical view only.
 export MACRO_NAMES   = fakeram_256x64 fakeregfile_128x64
@@ -74,7 +77,23 @@ export SCAN_FLOP_SIZES = SDFHx1_ASAP7_75t_* SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_
 export OUTPUT_BUFFER = BUFx4_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
 
+# Clock tree and repair
+# Margins are in the SDC's unit (ps).
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_LAYER   = M4
+export ROUTE_THREADS     = 8
+export FILL_CELLS        = $(foreach vt,$(VT_LEF_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                             DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                             DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# Final database and GDS
+export PHYSICAL_ONLY_CELLS = TAPCELL* FILLER* DECAP*
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH      = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS          = $(foreach vt,$(VT_LEF_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The macros' views are abstracts with no layout, so their cells stay empty.
+export GDS_ALLOW_EMPTY   = fake.*

@@ -21,13 +21,17 @@ lefdef.produce_lef_labels = False
 options.lefdef_config = lefdef
 
 view = pya.LayoutView()
-view.load_layout(f"{build}/place.def", options, "asap7")
+view.load_layout(os.environ.get("LAYOUT_IMAGE_DEF", f"{build}/place.def"), options, "asap7")
 layout = view.cellview(0).layout()
 view.clear_layers()
 
 # Cell pins show the cells, the placement blockages the macros with their
-# keep-outs, and M5 the pins.
-for name, colour in (("M1.PIN", 0x4f9a6e), ("PLACEMENT_BLK", 0x3060c0), ("M5.PIN", 0xe04040)):
+# keep-outs, and M5 the pins. A routed layout shows its wires from M2 to M7.
+layers = (("M1.PIN", 0x4f9a6e), ("PLACEMENT_BLK", 0x3060c0), ("M5.PIN", 0xe04040))
+if os.environ.get("LAYOUT_IMAGE_ROUTED"):
+    layers = (("PLACEMENT_BLK", 0x3060c0), ("M2", 0x9fc5a8), ("M3", 0x7fa7d8), ("M4", 0xd8b070),
+              ("M5", 0xc07fc0), ("M6", 0x70c0c0), ("M7", 0xe08060))
+for name, colour in layers:
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         if info.name == name:
@@ -43,4 +47,4 @@ for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
     view.set_config(key, value)
 view.max_hier()
 view.zoom_fit()
-view.save_image(f"{build}/reports/place.png", 1600, 1040)
+view.save_image(os.environ.get("LAYOUT_IMAGE_PNG", f"{build}/reports/place.png"), 1600, 1040)

@@ -28,6 +28,29 @@ ir-estimate: $(PLACED_ODB)
 	IR_ESTIMATE_INPUT=$(PLACED_ODB) IR_ESTIMATE_OUT=$(CONS_DIR)/ir TMPDIR=/tmp \
 	  openroad -no_init -no_splash -threads 4 -log $(CONS_DIR)/ir/ir_estimate.log -exit scripts/ir_estimate.tcl
 
+# Sign-off
+# The whole flow from a clean checkout, the sign-off command, and the project's
+# own checks of what it does not measure. Every check runs even after another
+# has failed, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff/rangeley_eia
+
+.PHONY: signoff signoff-checks
+signoff: final
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-check ODB=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) xsim || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
+
 # Continuous integration
 # The bench and its mutants run beside the flow, which is the longer job.
 CI_DIR ?= build/ci

@@ -1,0 +1,55 @@
+# Global routing, repair on routed estimates and fill
+source flow/load.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+load_timing
+unset_case_analysis [get_ports scan_en]
+
+# Global routing
+# M2 and M3 carry the cells' pin access, so they keep more room than the
+# upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# Incremental global routing around the repairs failed on this database with a
+# false edge usage of 65535 (GRT-0229), so the repairs run on the global
+# route's estimates and the whole design is routed again after them.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build/reports/congestion_repair.rpt -verbose
+
+set reports $build/reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -digits 1 -corner slow > $reports/groute_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/groute_hold.txt
+report_wns -digits 1 > $reports/groute_summary.txt
+report_tns -digits 1 >> $reports/groute_summary.txt
+report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
+report_design_area
+
+# Fill before detailed routing
+# Filler and decap cells go in before the router, so their rails are routed
+# around and no wire is drawn where a decap lands afterwards.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+write_db $build/7_1_groute.odb
