@@ -2,6 +2,7 @@
 """clk_dp insertion, skew, PHY register match and SLVT share on a database with a built tree."""
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -49,10 +50,20 @@ def libraries(corner, folder):
     return found
 
 
+def spef_of(args, corner):
+    """The corner's SPEF in the folder given, as signoff leaves them (CORNER.spef), or none for estimates."""
+    if args.spef_dir is None:
+        return ""
+    path = args.spef_dir / f"{corner}.spef"
+    if not path.is_file():
+        raise Missing(f"no {path}")
+    return str(path.resolve())
+
+
 def measure(args, libs, mode, corner):
     log = args.out / f"{mode}_{corner}.log"
     env = dict(os.environ, TMPDIR="/tmp",
-               CLOCK_REPORT_ODB=str(args.odb), CLOCK_REPORT_SPEF=str(args.spef or ""),
+               CLOCK_REPORT_ODB=str(args.odb), CLOCK_REPORT_SPEF=spef_of(args, corner),
                CLOCK_REPORT_SDC=str(ROOT / "constraints" / f"{mode}.sdc"), CLOCK_REPORT_ROOT=args.root,
                CLOCK_REPORT_MODE=mode, CLOCK_REPORT_CORNER=corner, CLOCK_REPORT_CLOCK=CLOCK_OF_MODE[mode],
                CLOCK_REPORT_LIBS=" ".join(libs[corner]))
@@ -70,7 +81,8 @@ def parse(text, mode, corner, log):
     sections = {line.split()[1] for line in text.splitlines() if line.startswith("CLOCK_REPORT_SECTION")}
     if not {"sinks", "cells"} <= sections or "CLOCK_REPORT_END" not in text:
         raise Missing(f"{mode} {corner}: the report lacks a section, see {log}")
-    result = {"sinks": [], "wrong": [], "other": [], "cells": None, "root": None}
+    result = {"sinks": [], "wrong": [], "other": [], "unreached": [], "bare": [], "cells": None, "root": None,
+              "parasitics": None}
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -81,14 +93,25 @@ def parse(text, mode, corner, log):
             result["wrong"].append(" ".join(words[1:]))
         elif words[0] == "CLOCK_REPORT_OTHER":
             result["other"].append(words[1])
+        elif words[0] == "CLOCK_REPORT_UNREACHED":
+            result["unreached"].append(words[1])
+        elif words[0] == "CLOCK_REPORT_BARE":
+            result["bare"].append(words[1])
+        elif words[0] == "CLOCK_REPORT_PARASITICS":
+            result["parasitics"] = words[1]
         elif words[0] == "CLOCK_REPORT_ROOT":
             result["root"] = float(words[1])
         elif words[0] == "CLOCK_REPORT_CELLS":
             result["cells"] = (int(words[1]), int(words[2]))
-    if result["root"] is None or result["cells"] is None:
-        raise Missing(f"{mode} {corner}: the report lacks the root arrival or the cell count, see {log}")
+    if result["root"] is None or result["cells"] is None or result["parasitics"] is None:
+        raise Missing(f"{mode} {corner}: the report lacks the root arrival, the cell count or the parasitics, see {log}")
     if not result["sinks"]:
         raise Missing(f"{mode} {corner}: no sink of {CLOCK_OF_MODE[mode]} below the clock mux, see {log}")
+    if result["bare"]:
+        raise Missing(f"{mode} {corner}: {len(result['bare'])} clock tree nets have no parasitics in the SPEF, "
+                      f"such as {result['bare'][0]}, see {log}")
+    if not any(sink[1] == "phy" for sink in result["sinks"]):
+        raise Missing(f"{mode} {corner}: no PHY port register among the sinks, see {log}")
     return result
 
 
@@ -97,12 +120,13 @@ def spread(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", type=Path, default=ROOT / "build" / "flow" / "cts_trial.odb")
-    parser.add_argument("--spef", type=Path, help="parasitics of a routed database; else estimated from placement")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "cons" / "clock_report")
+    parser = argparse.ArgumentParser(description=__doc__, fromfile_prefix_chars="@")
+    parser.add_argument("--odb", type=Path, default=ROOT / "build" / "flow" / "final.odb")
+    parser.add_argument("--spef-dir", type=Path, help="a folder with CORNER.spef of the routed database; "
+                        "without it the parasitics are estimated from placement")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "clock_check")
     parser.add_argument("--modes", nargs="+", default=["gen4", "gen3", "shift"])
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--root", default="u_clock_mux/u_or/Y", help="the clock mux output pin")
     parser.add_argument("--skew-ps", type=float, default=80.0)
     parser.add_argument("--insertion-ps", type=float, default=350.0)
@@ -125,54 +149,69 @@ def main():
     except Missing as error:
         sys.exit(f"clock_report: {error}")
 
-    lines, misses = [], []
+    lines, misses, rows = [], [], []
 
-    def judge(name, value, limit):
+    def judge(mode, corner, figure, value, limit):
         verdict = "ok" if value <= limit else "OVER"
+        rows.append([mode, corner, figure, f"{value:.1f}", f"{limit:g}", verdict])
         if verdict == "OVER":
-            misses.append(f"{name} {value:.1f} (target {limit:g})")
-        return verdict
+            where = " ".join(part for part in (mode, corner) if part != "all")
+            misses.append(f"{where} {figure} {value:.1f} (target {limit:g})".strip())
 
+    source = f"parasitics from {args.spef_dir}/CORNER.spef" if args.spef_dir else "parasitics estimated from placement"
+    lines.append(f"clk_dp tree of {args.odb.name}, {source}, arrivals in ps from the source clock pin")
+    lines.append("")
     lines.append(f"{'mode':6} {'corner':6} {'sinks':>6} {'root':>6} {'reg min':>8} {'reg mean':>8} {'reg max':>8} "
-                 f"{'mac min':>8} {'mac mean':>8} {'mac max':>8} {'skew':>6} {'phy mean':>8}")
+                 f"{'mac min':>8} {'mac mean':>8} {'mac max':>8} {'skew':>6} {'phy regs':>8} {'phy mean':>8}")
     phy_means = {}
     for (mode, corner), result in results.items():
         late = [sink[2] for sink in result["sinks"]]
         registers = [sink[2] for sink in result["sinks"] if sink[1] in ("register", "phy")]
         macros = [sink[2] for sink in result["sinks"] if sink[1] == "macro"] or [float("nan")]
         phy = [sink[2] for sink in result["sinks"] if sink[1] == "phy"]
-        if not phy:
-            sys.exit(f"clock_report: {mode} {corner}: no PHY port register among the sinks")
         phy_means[mode, corner] = statistics.mean(phy)
         low, mean, high = spread(registers)
         skew = max(late) - min(late)
         lines.append(f"{mode:6} {corner:6} {len(late):6d} {result['root']:6.1f} {low:8.1f} {mean:8.1f} {high:8.1f} "
-                     f"{min(macros):8.1f} {statistics.mean(macros):8.1f} {max(macros):8.1f} {skew:6.1f} {phy_means[mode, corner]:8.1f}")
-        judge(f"{mode} {corner} skew", skew, args.skew_ps)
-        judge(f"{mode} {corner} insertion", max(late), args.insertion_ps)
+                     f"{min(macros):8.1f} {statistics.mean(macros):8.1f} {max(macros):8.1f} {skew:6.1f} "
+                     f"{len(phy):8d} {phy_means[mode, corner]:8.1f}")
+        judge(mode, corner, "skew_ps", skew, args.skew_ps)
+        judge(mode, corner, "insertion_ps", max(late), args.insertion_ps)
         if result["wrong"]:
             misses.append(f"{mode} {corner}: {len(result['wrong'])} sinks not on {CLOCK_OF_MODE[mode]} alone, "
                           f"such as {result['wrong'][0]}")
         if result["other"]:
-            misses.append(f"{mode} {corner}: the tree reaches {len(result['other'])} pins that are no sink, such as {result['other'][0]}")
+            misses.append(f"{mode} {corner}: the tree reaches {len(result['other'])} pins that are no sink, "
+                          f"such as {result['other'][0]}")
 
     lines.append("")
     lines.append(f"{'corner':6} {'gen4 phy':>9} {'gen3 phy':>9} {'difference':>10}")
     for corner in args.corners:
         difference = phy_means["gen4", corner] - phy_means["gen3", corner]
         lines.append(f"{corner:6} {phy_means['gen4', corner]:9.1f} {phy_means['gen3', corner]:9.1f} {difference:10.1f}")
-        judge(f"{corner} gen4 against gen3 at the PHY registers", abs(difference), args.match_ps)
+        judge("gen4-gen3", corner, "phy_match_ps", abs(difference), args.match_ps)
+
+    # PHY pins whose first register sits behind logic, such as each valid
+    # input's reset gate, have no port register and stay out of the match.
+    unreached = next(iter(results.values()))["unreached"]
+    if unreached:
+        lines.append(f"{len(unreached)} PHY pins reach no register through buffers and inverters alone, "
+                     f"such as {unreached[0]}")
 
     total, slvt = next(iter(results.values()))["cells"]
     share = 100.0 * slvt / total if total else float("nan")
     lines.append("")
     lines.append(f"SLVT {slvt} of {total} cells, {share:.1f}%")
-    judge("SLVT share", share, args.slvt_pct)
+    judge("all", "all", "slvt_pct", share, args.slvt_pct)
 
     lines.append("")
     lines += [f"MISS {miss}" for miss in misses] or ["PASS"]
     report = "\n".join(lines) + "\n"
     (args.out / "clock_report.txt").write_text(report)
+    with open(args.out / "clock_report.csv", "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(["mode", "corner", "figure", "value", "limit", "verdict"])
+        writer.writerows(rows)
     print(report, end="")
     sys.exit(1 if misses else 0)
 

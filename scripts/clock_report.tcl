@@ -16,7 +16,8 @@ foreach clock [all_clocks] {
 
 # Parasitics
 # They follow the SDC, because a load that it sets after them would be timed wrongly.
-if {$::env(CLOCK_REPORT_SPEF) ne ""} {
+set extracted [expr {$::env(CLOCK_REPORT_SPEF) ne ""}]
+if {$extracted} {
     read_spef $::env(CLOCK_REPORT_SPEF)
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -35,12 +36,69 @@ set sink_pins {}
 foreach pin [all_registers -clock_pins] {
     dict set sink_pins $pin 1
 }
+set registers {}
+foreach inst [all_registers -cells] {
+    dict set registers $inst 1
+}
 
-# PHY port registers: those that take a phy_rx pin or drive a phy_tx pin
+proc repeater {inst} {
+    set cell [get_lib_cells -of_objects $inst]
+    expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+proc port_net {port} {
+    return [[[sta::get_port_pin $port] term] net]
+}
+
+# PHY port registers
+# These take a phy_rx pin on a data input, or drive a phy_tx pin, through
+# nothing but buffers and inverters. The port buffers are buffers, SDFH has
+# only QN so each transmit register has an inverter, and the hold delay cells
+# of the receive pins are buffers too.
 set phy {}
-foreach pin [concat [get_fanout -from [get_ports phy_rx*] -endpoints_only -flat] \
-                    [get_fanin -to [get_ports phy_tx*] -startpoints_only -flat]] {
-    dict set phy [get_cells -of_objects $pin] 1
+set unreached {}
+foreach port [get_ports phy_rx*] {
+    set found 0
+    set nets [list [port_net $port]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set inst [get_cells -of_objects $pin]
+            if {[dict exists $registers $inst] && ![dict exists $sink_pins $pin]} {
+                dict set phy $inst 1
+                set found 1
+            } elseif {[repeater $inst]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+            }
+        }
+    }
+    if {!$found} {
+        lappend unreached [get_full_name $port]
+    }
+}
+foreach port [get_ports phy_tx*] {
+    set found 0
+    set net [port_net $port]
+    while {$net ne "NULL" && $net ne ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set inst [get_cells -of_objects $driver]
+        if {[dict exists $registers $inst]} {
+            dict set phy $inst 1
+            set found 1
+            break
+        }
+        if {![repeater $inst]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    }
+    if {!$found} {
+        lappend unreached [get_full_name $port]
+    }
 }
 
 # Buffers, inverters and clock gates pass the clock on. Anything else that the
@@ -67,7 +125,7 @@ while {[llength $nets]} {
             lappend sinks [list $pin [expr {[dict exists $phy $inst] ? "phy" : "register"}]]
             continue
         }
-        if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match ICG* [get_name $cell]]} {
+        if {[repeater $inst] || [string match ICG* [get_name $cell]]} {
             foreach out [get_pins -of_objects $inst -filter "direction == output"] {
                 lappend nets [get_nets -of_objects $out]
             }
@@ -95,15 +153,48 @@ foreach sink $sinks {
 foreach name $other {
     puts "CLOCK_REPORT_OTHER $name"
 }
+foreach name $unreached {
+    puts "CLOCK_REPORT_UNREACHED $name"
+}
 puts "CLOCK_REPORT_ROOT [get_property $root arrival_max_rise]"
 
-# Threshold flavours
+# Clock nets without parasitics
+# A SPEF from another layout or an older run would leave the tree's nets bare
+# and its delays far too short, so every tree net must carry parasitics.
+set listing ""
+tee -quiet -variable listing {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $listing "\n"] {
+    dict set unannotated [string trim $line] 1
+}
+set bare 0
+foreach net [dict keys $seen] {
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        if {[dict exists $unannotated [get_full_name $driver]]} {
+            puts "CLOCK_REPORT_BARE [get_full_name $net]"
+            incr bare
+        }
+    }
+}
+puts "CLOCK_REPORT_PARASITICS [expr {$extracted ? "spef" : "estimated"}] [dict size $seen] $bare"
+
+# Threshold flavours of every cell that has a signal pin
 set block [ord::get_db_block]
 set total 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock]} {
+        continue
+    }
+    set signal 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            set signal 1
+            break
+        }
+    }
+    if {!$signal} {
         continue
     }
     incr total
