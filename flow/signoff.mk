@@ -48,6 +48,7 @@ signoff-checks:
 	$(MAKE) clock-check ODB=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) xsim || status=1; \
+	$(MAKE) xsim XSIM_NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/sim_final || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
