@@ -40,16 +40,21 @@ module lane_datapath
 );
 
   // Restart of the stream count
-  // flush and align_restart act three cycles late, once the start position
-  // derived from align_start has caught up with a value written with them.
+  // align_restart acts three cycles late, once the start position derived
+  // from align_start has caught up with a value written with it. gen3 changes
+  // one cycle after flush, so a flush waits one cycle more, until the start
+  // position has been formed with the new codeword length.
+  logic flush_late;
   logic [2:0] restart_delay;
   logic restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      flush_late <= 1'b0;
       restart_delay <= 3'd0;
     end else begin
-      restart_delay <= {restart_delay[1:0], flush | align_restart};
+      flush_late <= flush;
+      restart_delay <= {restart_delay[1:0], flush_late | align_restart};
     end
   end
 
