@@ -141,14 +141,16 @@ until that run exists.
      - serious
      - The clk_dp done output stays low until the ARM request falls after its
        acknowledge, and hclk takes done edges from the acknowledge on.
-     - capture
+     - capture (ARM with STOP in one write, and re-ARM swept cycle by cycle
+       up to a trigger)
    * - R-3
      - hresetn during a Gen 3 configuration write cleared the held data while
        the request was in the synchronizer, so clk_dp could load Gen 4.
      - serious
      - hresetn clears only the request. Held address and data have no reset
        and change only while request and acknowledge are low.
-     - hreset
+     - hreset, scan (hresetn across datapath accesses with clk_dp and hclk on
+       scan_clk)
    * - R-4
      - A transfer issued in the first hclk cycle after hresetn was accepted by
        the bus but not recorded by the slave still in synchronized reset.

@@ -356,8 +356,24 @@ Pattern tables
 Entry e of lane L is at 0x2000 + 0x800 L + 8 e, bits [31:0] at offset 0 and
 [63:32] at offset 4. A write of the low word is held in the lane's staging
 register. A write of the high word writes the whole entry, with the staged low
-word. A read of either word reads the entry. The entry format is given in the
-specification.
+word. The staged word stays until the next low-word write, so one low word can
+serve several entries, and dp_resetn clears it to 0. A read of either word
+reads the entry. The entry format is given in the specification.
+
+Injection control
+-----------------
+
+START is taken only while the lane is locked and no injection runs. At any
+other time it is ignored and INJ_STATUS keeps its value. A START that is taken
+sets busy and clears done, aborted and overflow. When the list has ended and
+its last event has been applied, busy falls and done is set. STOP while
+injection runs, a loss of lock, a write of ALIGN and a rate change end the
+injection with aborted set and done left at 0. STOP while no injection runs is
+ignored.
+
+In Gen 3 the injector passes over trit entries as if they were not in the
+table. They do not count toward the four events of a codeword, never set
+overflow, and are not compared with the count of the codeword being prepared.
 
 Capture windows
 ---------------
@@ -366,6 +382,14 @@ Word i of lane L's window is at 0x8000 + 0x1000 L + 8 i, bits [31:0] at
 offset 0 and [63:32] at offset 4, for i from 0 to 511. Word 0 is the oldest.
 Only the first count words (CAP_WINDOW) belong to the capture. A read takes
 one wait state.
+
+A capture word reaches the capture ring 8 clk_dp cycles after the receive word
+that completes it was sampled at the receive pins. ARM takes effect in one
+clk_dp cycle within its AHB-Lite transfer, and the ring takes the words that
+reach it in that cycle and later. So a window never starts with a word
+completed at the pins more than 8 cycles before the address phase of the ARM
+write. Unless the ring has been filled before the trigger, it starts no later
+than the first word completed 8 cycles before the end of that transfer.
 
 Programming sequences
 ---------------------
