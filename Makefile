@@ -55,6 +55,9 @@ $(BUILD_DIR)/cts.settings: FORCE
 $(BUILD_DIR)/route.settings: FORCE
 	$(call settings_file,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_THREADS) $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS) $(RCX_RULES))
 
+$(BUILD_DIR)/eco.settings: FORCE
+	$(call settings_file,$(ECO_SETUP_MARGIN))
+
 # 1. Synthesis
 $(BUILD_DIR)/1_synth.v: flow/synth.tcl $(ABC_SCRIPT) $(DESIGN_JSON) $(RTL_FILES) $(BUILD_DIR)/synth.settings
 	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -102,8 +105,12 @@ $(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/load.tcl
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_groute.odb flow/detail_route.tcl flow/load.tcl $(BUILD_DIR)/route.settings
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_2_droute.log
 
-# 8. Final database, netlist and GDS
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/7_route.odb flow/final.tcl flow/load.tcl $(BUILD_DIR)/route.settings
+# 8. Timing ECO by flavour swaps on the routed database
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/eco.settings
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+
+# 9. Final database, netlist and GDS
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/load.tcl $(BUILD_DIR)/route.settings
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/8_final.log
 
 $(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH)

@@ -758,6 +758,28 @@ synchronizer's first stage. Clock gates are ICG cells behind a wrapper with
 their test enable on scan_en. The scan ports stand in the RTL with scan_out
 tied low until insertion. The clock mux's own flops stay off the chains.
 
+Fifteen chains hold the clk_dp flops, 1,008 to 1,015 each, and chain 7 holds
+the 233 flops of hclk. Each SDFH has only QN, so a chain inverts at every
+flop and the stitch keeps track of the polarity. make scan-sim shifts a
+pattern through every chain of a netlist and compares each scan_out with the
+bit shifted in a chain length earlier.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make xsim runs the synthesized netlist (and make signoff the final one) in
+Icarus with every flop and memory unknown at the start, the clocks running,
+the test pins low and both resets held for their minimum lengths. No control
+output (HREADYOUT, HRESP, trig_out, every phy_tx valid and scan_out) may be
+unknown at any clock edge after 32 ns.
+
+Two groups of registers have no reset on purpose: the flops of the clock mux
+and the select_age counter of the rate control. Four-state simulation cannot
+show that they settle, since an unknown never resolves through them, so they
+take a known 0 or 1 at the start and again whenever they turn unknown before
+32 ns. After 32 ns a seeded flop must not turn unknown. The run is repeated
+from four starts (all 0, all 1 and two random ones), and each must pass.
+
 RTL structure
 -------------
 

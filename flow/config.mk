@@ -90,6 +90,9 @@ export FILL_CELLS        = $(foreach vt,$(VT_LEF_TAGS),FILLERxp5_ASAP7_75t_$(vt)
                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
+# Timing ECO on the routed database
+export ECO_SETUP_MARGIN  = 5
+
 # Final database and GDS
 export PHYSICAL_ONLY_CELLS = TAPCELL* FILLER* DECAP*
 export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -8,7 +8,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db $build/7_route.odb
+read_db $build/8_eco.odb
 global_connect
 
 # Router checks

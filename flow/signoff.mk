@@ -60,7 +60,7 @@ CI_DIR ?= build/ci
 
 ci-bench:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/bench
 
 ci-model:
 	python3 -m unittest discover -s model

@@ -1,5 +1,7 @@
-include = "signoff/rangeley_eia.limits.toml"
+include = ["signoff/rangeley_eia.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
+# About 100,000 cells flat: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -1,0 +1,67 @@
+# Timing ECO on the routed database, on extracted parasitics
+# Only threshold flavours are swapped. The LVT, RVT and SLVT cells of one
+# function and size share their outline and pins, so the routed wires stay as
+# they are and only the GDS is written again.
+source flow/load.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+load_timing
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 slow
+define_process_corner -ext_model_index 0 fast
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
+}
+
+# Setup by flavour swaps
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
+
+# Every change must keep the cell's outline.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: $name was added"
+  }
+  lassign [dict get $before $name] old_master width height
+  if {$old_master eq [$master getName]} {
+    continue
+  }
+  if {$width != [$master getWidth] || $height != [$master getHeight]} {
+    error "eco: $name changed outline from $old_master to [$master getName]"
+  }
+  incr swapped
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "eco: instances were removed"
+}
+puts "eco: $swapped cells swapped to another flavour"
+
+set_case_analysis 0 [get_ports scan_en]
+write_db $build/8_eco.odb
+
+# Reports
+set reports $build/reports
+report_checks -path_delay max -group_path_count 10 -digits 1 -corner slow > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 -corner fast > $reports/eco_hold.txt
+report_wns -digits 1 > $reports/eco_summary.txt
+report_tns -digits 1 >> $reports/eco_summary.txt
+report_worst_slack -min -digits 1 >> $reports/eco_summary.txt

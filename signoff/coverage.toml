@@ -1,0 +1,1 @@
+# Coverage exclusions, each with the reason that no input reaches the code
