@@ -18,9 +18,14 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 slow
-define_process_corner -ext_model_index 0 fast
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction runs in a session of its own, since it drops the router's patches
+# from the database that it reads. The kit has one set of extraction rules,
+# which serves both corners.
+set spef $build/7_route.spef
+exec env EXTRACT_ODB=$build/7_route.odb EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -24,9 +24,12 @@ write_verilog -remove_cells [concat $::env(PHYSICAL_ONLY_CELLS)] $build/final.v
 # Routed timing
 set ::clock_tree_built 1
 load_timing
-define_process_corner -ext_model_index 0 slow
-define_process_corner -ext_model_index 0 fast
+# The kit has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} \
   -digits 1 -corner slow > $reports/final_setup.txt
