@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by reviewers who had only the
-requirements and the plan. Each finding below came with a failing case, and the
-plan was changed as its fix says. A second review of the plan added the cases
+The plan was reviewed before design work began, from the requirements and the
+plan alone. Each finding below came with a failing case, and the plan was
+changed as its fix says. A second review of the plan added the cases
 R-1 to R-5. A row's test is a bench run (``+test=NAME``), a flow run or one of
 the project's scripts. Findings that only a routed layout can show are open
 until that run exists.

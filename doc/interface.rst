@@ -375,6 +375,11 @@ In Gen 3 the injector passes over trit entries as if they were not in the
 table. They do not count toward the four events of a codeword, never set
 overflow, and are not compared with the count of the codeword being prepared.
 
+The injector examines one entry every four clk_dp cycles. A long run of
+entries that are passed over (overflow or Gen 3 trit entries) can delay a
+valid entry until its codeword has gone by. Such an entry is then skipped and
+sets overflow.
+
 Capture windows
 ---------------
 

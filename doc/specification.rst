@@ -562,7 +562,8 @@ enable is raised. The wmask pins are tied high.
   STOP is still written.
 * A trigger while not armed, or after the lane has triggered, is ignored.
   ARM while armed starts again. A write with both ARM and STOP arms and
-  stops at once, which leaves an empty window with done set.
+  stops at once, which leaves done set and a window that holds only the word
+  that arrives in that cycle, if one does.
 
 Window index i maps to ring address (w - count + i) mod 512, where w is the
 next write address.
@@ -621,7 +622,34 @@ The first synthesis gave 86,800 cells at MATCH_UNITS 2, 93,767 at 4 and
 96,003 at 6, so MATCH_UNITS is 2 (runs/synthesis.rst). The standard cells take
 11,539 um2 rather than 7,500, so 53% utilization gives a core of
 238.0 x 149.3 um (35,541 um2) inside a die of 242.4 x 153.6 um with a 2.16 um
-margin. This outline is the working one until RTL freeze.
+margin.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d5a2fdb, the restart fix of the codeword aligner.
+Its synthesis gives 86,838 cells and 11,472 um2 of standard cells, so the
+floorplan at 53% utilization (53.6% with the tap cells) has these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 237.60
+     - 149.04
+     - 35,412
+   * - die
+     - 241.92
+     - 153.36
+     - 37,101
+
+The outline is 1.59 times as wide as high. Placement, repair and the clock
+tree then bring the cell area to 21,641 um2, or 61% of the core, at global
+routing.
 
 Clock tree
 ----------

@@ -142,12 +142,11 @@ sources.VDD = [
     ["M9", 172.260, 125.000], ["M9", 226.260, 25.000], ["M9", 226.260, 75.000], ["M9", 226.260, 125.000],
 ]
 sources.VSS = [
-    ["M9", 4.860, 5.075], ["M9", 4.860, 50.000], ["M9", 4.860, 100.000], ["M9", 4.860, 148.089],
-    ["M9", 48.060, 5.075], ["M9", 48.060, 50.000], ["M9", 48.060, 100.000], ["M9", 48.060, 148.089],
+    ["M9", 4.860, 5.075], ["M9", 4.860, 50.000], ["M9", 4.860, 100.000], ["M9", 4.860, 146.605],
+    ["M9", 48.060, 5.075], ["M9", 48.060, 50.000], ["M9", 48.060, 100.000], ["M9", 48.060, 146.605],
     ["M9", 102.060, 5.075], ["M9", 92.030, 5.075], ["M9", 102.060, 50.000], ["M9", 92.030, 50.000],
-    ["M9", 102.060, 100.000], ["M9", 92.030, 100.000], ["M9", 102.060, 148.089], ["M9", 92.030, 148.089],
+    ["M9", 102.060, 100.000], ["M9", 92.030, 100.000], ["M9", 102.060, 146.605], ["M9", 92.030, 146.605],
     ["M9", 156.060, 5.075], ["M9", 145.260, 5.075], ["M9", 156.060, 50.000], ["M9", 145.260, 50.000],
-    ["M9", 156.060, 100.000], ["M9", 145.260, 100.000], ["M9", 156.060, 148.089], ["M9", 145.260, 148.089],
-    ["M9", 199.260, 5.075], ["M9", 199.260, 50.000], ["M9", 199.260, 100.000], ["M9", 199.260, 148.089],
-    ["M9", 242.630, 5.075], ["M9", 242.630, 50.000], ["M9", 242.630, 100.000], ["M9", 242.630, 148.089],
+    ["M9", 156.060, 100.000], ["M9", 145.260, 100.000], ["M9", 156.060, 146.605], ["M9", 145.260, 146.605],
+    ["M9", 199.260, 5.075], ["M9", 199.260, 50.000], ["M9", 199.260, 100.000], ["M9", 199.260, 146.605],
 ]
