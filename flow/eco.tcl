@@ -36,10 +36,19 @@ foreach inst [$block getInsts] {
 }
 
 # Setup by flavour swaps
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
+# The resizer's swap callback reaches the global router, which crashes
+# (signal 11 in addDirtyNet) unless its incremental mode has been opened. No
+# net changes its pins here, so the mode is never closed. Pin swaps would
+# change which wire reaches which pin, so they are left out.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
+  -skip_buffer_removal -skip_last_gasp
 
-# Every change must keep the cell's outline.
+# Every change must keep the cell's outline. The swap can also pick another
+# drive strength, and such a cell takes the SLVT flavour of its old size instead.
 set swapped 0
+set kept_size 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
@@ -51,10 +60,20 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$width != [$master getWidth] || $height != [$master getHeight]} {
+    set fastest [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $old_master _SL]]
+    $inst swapMaster $fastest
+    incr kept_size
+    if {[$fastest getName] eq $old_master} {
+      continue
+    }
+  }
+  set master [$inst getMaster]
+  if {$width != [$master getWidth] || $height != [$master getHeight]} {
     error "eco: $name changed outline from $old_master to [$master getName]"
   }
   incr swapped
 }
+puts "eco: $kept_size cells kept their size in the SLVT flavour"
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "eco: instances were removed"
 }
