@@ -106,8 +106,11 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_groute.odb flow/detail_route.tcl flow
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_2_droute.log
 
 # 8. Timing ECO by flavour swaps on the routed database
-$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/eco.settings
+$(BUILD_DIR)/8_eco_swaps.txt: $(BUILD_DIR)/7_route.odb flow/extract.tcl flow/eco.tcl flow/load.tcl $(SDC_FILE) $(BUILD_DIR)/eco.settings
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco_swaps.txt flow/eco_apply.py
+	$(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(LOGS)/8_eco_apply.log
 
 # 9. Final database, netlist and GDS
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/8_eco.odb flow/final.tcl flow/load.tcl $(BUILD_DIR)/route.settings

@@ -1,7 +1,8 @@
 # Timing ECO on the routed database, on extracted parasitics
 # Only threshold flavours are swapped. The LVT, RVT and SLVT cells of one
 # function and size share their outline and pins, so the routed wires stay as
-# they are and only the GDS is written again.
+# they are and only the GDS is written again. This session finds the swaps
+# and lists them, and flow/eco_apply.py makes them on the routed database.
 source flow/load.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -37,9 +38,10 @@ foreach inst [$block getInsts] {
 
 # Setup by flavour swaps
 # The resizer's swap callback reaches the global router, which crashes
-# (signal 11 in addDirtyNet) unless its incremental mode has been opened. No
-# net changes its pins here, so the mode is never closed. Pin swaps would
-# change which wire reaches which pin, so they are left out.
+# (signal 11 in addDirtyNet) unless its incremental mode has been opened, and
+# which then drops the wires of every net on a swapped cell. So this database
+# is never written. Pin swaps would change which wire reaches which pin, so
+# they are left out.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
@@ -79,8 +81,14 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts "eco: $swapped cells swapped to another flavour"
 
-set_case_analysis 0 [get_ports scan_en]
-write_db $build/8_eco.odb
+set swaps [open $build/8_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set old_master [lindex [dict get $before [$inst getName]] 0]
+  if {$old_master ne [[$inst getMaster] getName]} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $swaps
 
 # Reports
 set reports $build/reports

@@ -92,9 +92,9 @@ reason = "the sticky trigger flag, taken into hclk for trig_out and STATUS"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_control.capture_finished", "u_lane[*].u_control.u_capture_write.arm_hold"]
+from = ["u_lane[*].done_dp"]
 to = ["u_lane[*].u_capture_read.u_done_sync.stage"]
-reason = "each lane's capture done, taken into hclk"
+reason = "each lane's capture done, from its own clk_dp register into hclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,6 +118,12 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["gen4", "gen3"]
 reason = "outside shift, scan_out only shows the last flop of its chain and nothing reads it, while shift strobes it on scan_clk"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that the slave does not need: every transfer is single and unprotected, and htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
 
 # Scan
 [[inserted]]
