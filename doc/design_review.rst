@@ -71,14 +71,15 @@ until that run exists.
      - serious
      - Third mux branch for scan_clk, SLVT root and trunk on M5 to M7, clock
        pins facing the trunk, root and tree budgets of 70 and 250 ps.
-     - trial clock tree on the placed database and scripts/clock_report.py
+     - make clock-check on the routed database of route-01 (root 58.5 ps at
+       SS; insertion and skew still missed, signoff/pending)
    * - DR-9
      - An RVT port flop and BUFx4 left no room in the 434 ps of a Gen 4
        output.
      - serious
      - SLVT flop and SLVT buffer at each phy_tx port, insertion at most about
        300 ps.
-     - gen4 output timing at SS after routing (not yet routed)
+     - route-01 slack: gen4 setup at SS, phy_tx outputs included, +6.6 ps
    * - DR-10
      - A trigger soon after arming left words of an earlier capture in the
        window.
@@ -113,14 +114,14 @@ until that run exists.
        13,000 buffers.
      - minor
      - wmask tied high and the hold delay placed ahead of the four-way fan-out.
-     - hold buffer count after timing repair (not yet run)
+     - route-01: 4,267 hold buffers at the clock tree stage
    * - DR-16
      - At FF a receive input may change 150 ps after our edge while the
        insertion falls to 155 to 180 ps.
      - minor
      - Delay cells ahead of the receive registers, and an upper bound on
        port-register insertion.
-     - fast-corner hold at phy_rx after routing (not yet routed)
+     - route-01 slack: gen4 and gen3 hold at FF; no phy_rx path misses
    * - DR-17
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000.
      - minor

@@ -8,3 +8,9 @@ place-06,2026-12-25,uncommitted,place,0.0,0.0,-79.2,0.10,-,20386,57
 place-07,2026-12-25,uncommitted,place,0.0,0.0,-79.2,0.10,-,20386,57
 place-08,2026-12-25,f5c5fbb,place,0.0,0.0,-79.2,0.10,-,20386,57
 cts-trial-01,2026-12-25,f5c5fbb,trial clock tree,-,-,-,-,-,-,-
+cts-01,2026-12-25,uncommitted,clock tree (estimates),-,-,-,-,-,-,-
+cts-02,2026-12-25,uncommitted,clock tree (estimates),-,-,-,-,-,-,-
+cts-03,2026-12-25,25ec42c,clock tree (estimates),-,-,-,-,-,-,-
+groute-01,2026-12-25,25ec42c,global route (stopped at GRT-0229),-81.3,-16522.8,-,0,-,-,-
+groute-02,2026-12-25,25ec42c,global route and repair,-29.1,-105.8,2.8,0,-,21662,61
+route-01,2026-12-25,9e510de to 8c8d0a8,signoff (routed and ECO),6.6,0.0,-81.0,0,0,21641,61.1
