@@ -59,4 +59,46 @@ flow/eco_apply.py, which checks that every multi-pin net keeps its wires.
 Sign-off
 --------
 
-See the README for the verdict and signoff/pending for every miss.
+``signoff run signoff/rangeley_eia.toml`` on this database gave SIGNOFF FAIL
+with 22 checks passed (route-01-excerpt.txt has the verdict lines). Setup is
+met in every mode and corner, at +6.6 ps in gen4 at SS on the reset fan-out
+into the injector. Routing has no violation, DRC and LVS pass, and so do
+equivalence, crossings, power, parasitics and every constraint check. The
+failed checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - hold -1.3 ps at FF (2 endpoints), -81.0 ps in shift (55 to 69)
+     - no hold ECO on the routed database; scan_in paths never repaired
+   * - electrical
+     - 50 pins over the 320 ps slew limit at SS; 16 scan_in ports unbuffered
+     - no repair after routing; buffer_ports runs before stitching
+   * - clocks
+     - 55 clock pins over 60 ps at TT, worst 90.9 ps
+     - one long leaf net behind the capture write clock gate
+   * - ir
+     - VDD 3.10%, VSS 4.00% at 157.3 mW
+     - drop at the capture banks
+   * - rtl
+     - 1,096 of 15,221 registers differ
+     - 896 RTL registers unmatched by name; not yet explained
+   * - gatesim
+     - 3 reset runs fail on both netlists
+     - the bench took a never-written table entry as 0
+   * - record
+     - no runs/signoff.csv
+     - a second run with ``--record`` wrote it
+
+The project's own checks in the same ``make signoff``: the floorplan check,
+scan shift through all 16 chains of the final netlist and the four-state
+simulation of both netlists pass, and the hand-off views were all written.
+The clock check fails on skew (118.6 ps at SS) and insertion (380.9 ps in
+gen4, 457.5 ps in shift), with the table in route-01-excerpt.txt. The first
+sign-off run, on the database with the 340 open nets, also failed structure
+(three unread AHB-Lite inputs not listed) and crossings (the lanes' done
+register not named); both are listed in the configuration now and passed here.
