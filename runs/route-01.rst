@@ -89,7 +89,9 @@ failed checks are:
      - 896 RTL registers unmatched by name; not yet explained
    * - gatesim
      - 3 reset runs fail on both netlists
-     - the bench took a never-written table entry as 0
+     - the bench took a never-written table entry as 0; with the entry read
+       first, ``signoff run --only gatesim`` passed 24 of 24 runs on both
+       netlists of this database
    * - record
      - no runs/signoff.csv
      - a second run with ``--record`` wrote it

@@ -21,8 +21,10 @@ The design is routed to GDS but not signed off. The figures below come from
 run route-01, `make signoff` in a fresh clone of commit 9e510de that took the
 ECO fixes of c7ab450 and 8c8d0a8 at its ECO stage (runs/route-01.rst). Its
 verdict was SIGNOFF FAIL, with 22 checks passed and gatesim, rtl, ir, slack,
-clocks, electrical and record failed. Every miss stands in signoff/pending
-with its figure. Only a SIGNOFF PASS of `signoff run signoff/rangeley_eia.toml`
+clocks, electrical and record failed. The bench then stopped assuming that a
+never-written pattern-table entry reads 0, and gatesim passed on both
+netlists of the same run, and a second run with `--record` wrote
+runs/signoff.csv. Every other miss stands in signoff/pending with its figure. Only a SIGNOFF PASS of `signoff run signoff/rangeley_eia.toml`
 signs the design off.
 
 | Target | Required | Measured | Run |
@@ -30,7 +32,7 @@ signs the design off.
 | Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | bench test=workload |
 | Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | bench, all runs |
 | Bench runs on the RTL | all pass | 12 of 12 | route-01 bench |
-| Bench runs on the netlists | all pass | 9 of 12 on each (reset runs fail, see below) | route-01 gatesim |
+| Bench runs on the netlists | all pass | 12 of 12 on each from four starts, after the bench fix | `signoff run --only gatesim` on route-01 |
 | Coverage | 90% of lines and branches | 99.2% and 99.6% | route-01 coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-01 mutants |
 | Cells | about 50,000 (MATCH_UNITS 2 to 6) | 86,838 synthesized, 98,333 placed | route-01 |
@@ -70,9 +72,6 @@ Open (signoff/pending has each with its figure):
 - The rtl check finds 1,096 registers that differ from the RTL, in the
   fan-out of 896 RTL registers that it cannot match by name. The cause is not
   known yet.
-- Gate simulation fails the three reset runs because the bench took a
-  never-written pattern-table entry as 0, while gatesim starts the SRAMs with
-  random contents.
 - The cell count is 74% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
 - The four-state simulation gives the clock mux flops and select_age, which
