@@ -94,7 +94,7 @@ export INPUT_BUFFER  = BUFx4_ASAP7_75t_R
 export SCAN_FLOP_SIZES = SDFHx1_ASAP7_75t_* SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*
 export OUTPUT_BUFFER = BUFx4_ASAP7_75t_SL
 # Placement repairs to zero slack, since the margin that routing needs is
-# taken at global route and in the routed ECO.
+# taken at global route (ROUTE_SETUP_MARGIN) and in the routed ECO.
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree and repair
@@ -106,6 +106,12 @@ export SETUP_SLACK_MARGIN = 0
 # flow/port_hold.sdc corrects that, so 10 ps covers the 3.5 ps with room for
 # a different clock tree.
 export HOLD_SLACK_MARGIN = 10
+# Delay line from the scan_clk pin to the hclk test mux (flow/cts.tcl). It
+# brings the hclk registers' shift clock to the clk_dp registers' mean
+# arrival, which the tester's strobe refers to; the stage count is set from
+# the trial tree's arrivals at SS and FF (runs/clock-tree-03.rst).
+export HCLK_TEST_CELL   = BUFx4f_ASAP7_75t_SL
+export HCLK_TEST_STAGES = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -118,6 +124,11 @@ export ROUTE_THREADS     = 8
 # the routed slews of the worst nets came out 3 to 18% above their
 # global-route estimate.
 export ROUTE_SLEW_MARGIN = 20
+# Setup margin for the repairs on the global route. Each round routes the
+# whole design again after its repairs, which moved the worst setup path by
+# 11 ps (route-02, -11.2 ps after repair to zero) and by 23 ps in the first
+# trial of the hclk delay line (runs/slew-01.rst).
+export ROUTE_SETUP_MARGIN = 20
 export FILL_CELLS        = $(foreach vt,$(VT_LEF_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

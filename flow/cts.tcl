@@ -303,12 +303,24 @@ foreach {name side} {clk_g4 -1 clk_g3 1} {
 }
 
 # scan_clk also reaches the hclk test mux, 18 um away on the north edge,
-# which gets a buffer of its own at the pin so that its wire stays off the
-# scan_clk feed.
+# over a delay line of its own that starts at the pin, so that its wire stays
+# off the scan_clk feed. In shift the tester strobes every port against the
+# mean scan_clk arrival at the registers, which the clk_dp tree sets. With one
+# buffer here the hclk registers saw scan_clk 118 ps (SS) to 84 ps (FF) ahead
+# of that mean, and ahb_hrdata missed its output hold by 20.6 ps at FF
+# (route-02). The line holds HCLK_TEST_STAGES clock buffers spread from the
+# pin towards the mux, and brings the hclk registers to the clk_dp mean in
+# shift. gen4 and gen3 don't pass it, since the mux selects hclk there.
 lassign [port_center scan_clk] x y
-insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [get_pins u_hclk_mux/u_mux/B1] \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y - 2 * $row_height}]]] \
-  -buffer_name scan_clk_test -net_name scan_clk_test_net
+lassign [pin_center [[$block findInst u_hclk_mux/u_mux] findITerm B1]] test_x test_y
+set stages $::env(HCLK_TEST_STAGES)
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set fraction [expr {double($stage) / $stages}]
+  insert_buffer -buffer_cell $::env(HCLK_TEST_CELL) -load_pins [get_pins u_hclk_mux/u_mux/B1] \
+    -location [list [ord::dbu_to_microns [expr {round($x + $fraction * ($test_x - $x))}]] \
+      [ord::dbu_to_microns [expr {$y - 2 * $row_height}]]] \
+    -buffer_name scan_clk_test -net_name scan_clk_test_net
+}
 set middle [list [ord::dbu_to_microns [expr {($x + $mux_x) / 2}]] [ord::dbu_to_microns [expr {($y + $mux_y) / 2}]]]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins u_clock_mux/u_icg_scan/CLK] \
   -location $middle -buffer_name scan_clk_feed -net_name scan_clk_feed_net

@@ -5,6 +5,21 @@ set ::clock_tree_built 1
 load_timing
 unset_case_analysis [get_ports scan_en]
 
+# Upper-layer capacitance
+# The platform's layer values (setRC.tcl) put M5 to M7 below sign-off's
+# extraction. A fit of 539 routed two-pin nets over 30 um in route-02 against
+# sign-off's SPEF gave 0.184, 0.207 and 0.211 fF/um for M5, M6 and M7 (7, 18
+# and 44% over the platform's), with M2 to M4 and every resistance within the
+# fit's noise (runs/slew-01.rst). Long nets run mostly on M5 and M6, so the
+# repairs below read their loads from these values; the resistances stay.
+foreach {layer resistance capacitance} {
+  M5 1.93005E-02 1.843E-01
+  M6 1.18619E-02 2.074E-01
+  M7 1.25311E-02 2.111E-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 # Global routing
 # M2 and M3 carry the cells' pin access, so they keep more room than the
 # upper layers.
@@ -36,7 +51,7 @@ proc repair_and_reroute {round} {
   estimate_parasitics -global_routing
   set_dont_touch $mux_inputs
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
   unset_dont_touch $mux_inputs
