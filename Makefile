@@ -53,7 +53,7 @@ $(BUILD_DIR)/cts.settings: FORCE
 	$(call settings_file,$(FAST_LIBS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SCAN_FLOP_SIZES) $(HCLK_TEST_CELL) $(HCLK_TEST_STAGES))
 
 $(BUILD_DIR)/route.settings: FORCE
-	$(call settings_file,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS) $(RCX_RULES))
+	$(call settings_file,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_THREADS) $(ROUTE_SLEW_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SHIFT_HOLD_MARGIN) $(FILL_CELLS) $(PHYSICAL_ONLY_CELLS) $(RCX_RULES))
 
 $(BUILD_DIR)/eco.settings: FORCE
 	$(call settings_file,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(TYPICAL_LIBS))
@@ -101,9 +101,12 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_1_tree.odb flow/cts_repair.tcl flow/load.
 $(BUILD_DIR)/6_3_shift.odb: $(BUILD_DIR)/6_cts.odb flow/shift_hold.tcl flow/shift_hold.sdc flow/load.tcl constraints/shift.sdc $(BUILD_DIR)/cts.settings
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/6_3_shift.log
 
-# 7. Global routing, repair and fill, then detailed routing
-$(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/6_3_shift.odb flow/route.tcl flow/load.tcl $(SDC_FILE) $(FLOW_SDC_FILE) $(BUILD_DIR)/route.settings
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
+# 7. Global routing and repair in gen4, hold in shift and fill, then detailed routing
+$(BUILD_DIR)/7_0_groute.odb: $(BUILD_DIR)/6_3_shift.odb flow/route.tcl flow/load.tcl $(SDC_FILE) $(FLOW_SDC_FILE) $(BUILD_DIR)/route.settings
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_0_groute.log
+
+$(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/7_0_groute.odb flow/route_shift.tcl flow/shift_hold.sdc flow/load.tcl constraints/shift.sdc $(BUILD_DIR)/route.settings
+	$(OPENROAD) flow/route_shift.tcl 2>&1 | tee $(LOGS)/7_1_groute.log
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_groute.odb flow/detail_route.tcl flow/load.tcl $(BUILD_DIR)/route.settings
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_2_droute.log

@@ -233,10 +233,14 @@ until that run exists.
      - serious
      - Chains never mix the two domains (the hclk chain stands alone), and
        hold is repaired in shift mode before routing (flow/shift_hold.tcl)
-       and in the routed ECO.
+       and in the routed ECO. In route-02 the hclk registers still fired
+       84 to 118 ps before the clk_dp mean, so scan_clk now reaches the hclk
+       test mux through a delay line that brings them to that mean
+       (runs/clock-tree-03.rst).
      - signoff slack (hold in shift) and make scan-sim. In route-02 the
-       paths between the trees pass but one at FF (-1.9 ps), and 10
-       ahb_hrdata outputs miss output hold at FF (signoff/pending)
+       paths between the trees passed but one at FF (-1.9 ps), and 10
+       ahb_hrdata outputs missed output hold at FF; route-03 has the delay
+       line (runs/route-03.rst)
    * - C-10
      - The SDC of the mux is not specified, and an idle branch could leave
        endpoints unclocked.

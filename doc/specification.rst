@@ -733,8 +733,14 @@ Source feeds. clk_g4 and clk_g3 each run 67 um north to the mux through two
 BUFx16f, one beside the pin and one halfway, in mirrored places, so the two
 functional modes see the same feed. scan_clk runs about 100 um south-west
 through two BUFx16f in the same way. The hclk test mux, which also takes
-scan_clk, gets a BUFx4f of its own at the pin so that its 18 um of wire stays
-off the scan_clk feed.
+scan_clk, gets a feed of its own from the pin, so that its 18 um of wire
+stays off the scan_clk feed: a delay line of ten BUFx4f (SLVT) spread from
+the pin towards the mux. In shift the tester strobes every port against the
+mean scan_clk arrival at the registers, which the clk_dp tree sets, and with
+one buffer the hclk registers fired 118 ps (SS) to 84 ps (FF) before it
+(route-02), which failed ahb_hrdata's output hold. The line brings them to
+the mean, 1.8 ps after it at SS and 11.1 ps before it at FF on the tree's
+estimates (runs/clock-tree-03.rst). gen4 and gen3 don't pass it.
 
 Mux. The two functional ICGs sit 3 um either side of the OR gate and the scan
 ICG on the row above it. The OR gate is an OR3x4 and drives the root buffer

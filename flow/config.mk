@@ -129,6 +129,11 @@ export ROUTE_SLEW_MARGIN = 20
 # 11 ps (route-02, -11.2 ps after repair to zero) and by 23 ps in the first
 # trial of the hclk delay line (runs/slew-01.rst).
 export ROUTE_SETUP_MARGIN = 20
+# Hold margin in shift on the final global route (flow/route_shift.tcl), in
+# ps. The re-route after route.tcl's hold repair to 10 ps left its worst at
+# 4.0 ps, and one scan path then read 5.3 ps lower routed (runs/hold-02.rst),
+# so 15 ps leaves the routed ECO a few ps.
+export ROUTE_SHIFT_HOLD_MARGIN = 15
 export FILL_CELLS        = $(foreach vt,$(VT_LEF_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                              DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                              DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

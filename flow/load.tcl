@@ -40,3 +40,30 @@ proc load_timing {} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# Upper-layer capacitance
+# The platform's layer values (setRC.tcl) put M5 to M7 below sign-off's
+# extraction. A fit of 539 routed two-pin nets over 30 um in route-02 against
+# sign-off's SPEF gave 0.184, 0.207 and 0.211 fF/um for M5, M6 and M7 (7, 18
+# and 44% over the platform's), with M2 to M4 and every resistance within the
+# fit's noise (runs/slew-01.rst). Long nets run mostly on M5 and M6, so the
+# repairs on the global route read their loads from these values; the
+# resistances stay.
+proc extraction_layer_rc {} {
+  foreach {layer resistance capacitance} {
+    M5 1.93005E-02 1.843E-01
+    M6 1.18619E-02 2.074E-01
+    M7 1.25311E-02 2.111E-01
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+}
+
+# Global routing
+# M2 and M3 carry the cells' pin access, so they keep more room than the
+# upper layers.
+proc global_route_layers {} {
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+}

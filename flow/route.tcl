@@ -1,31 +1,15 @@
-# Global routing, repair on routed estimates and fill
+# Global routing and repair on routed estimates in gen4
 source flow/load.tcl
 load_corners 6_3_shift.odb
 set ::clock_tree_built 1
 load_timing
 unset_case_analysis [get_ports scan_en]
 
-# Upper-layer capacitance
-# The platform's layer values (setRC.tcl) put M5 to M7 below sign-off's
-# extraction. A fit of 539 routed two-pin nets over 30 um in route-02 against
-# sign-off's SPEF gave 0.184, 0.207 and 0.211 fF/um for M5, M6 and M7 (7, 18
-# and 44% over the platform's), with M2 to M4 and every resistance within the
-# fit's noise (runs/slew-01.rst). Long nets run mostly on M5 and M6, so the
-# repairs below read their loads from these values; the resistances stay.
-foreach {layer resistance capacitance} {
-  M5 1.93005E-02 1.843E-01
-  M6 1.18619E-02 2.074E-01
-  M7 1.25311E-02 2.111E-01
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
+# Upper-layer capacitance of sign-off's extraction (flow/load.tcl)
+extraction_layer_rc
 
-# Global routing
-# M2 and M3 carry the cells' pin access, so they keep more room than the
-# upper layers.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+# Global routing (layer adjustments in flow/load.tcl)
+global_route_layers
 global_route -congestion_iterations 50 \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -77,11 +61,5 @@ report_worst_slack -min -digits 1 >> $reports/groute_summary.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/groute_electrical.txt
 report_design_area
 
-# Fill before detailed routing
-# Filler and decap cells go in before the router, so their rails are routed
-# around and no wire is drawn where a decap lands afterwards.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-set_case_analysis 0 [get_ports scan_en]
-write_db $build/7_1_groute.odb
+# Hold in shift and the fill follow in flow/route_shift.tcl.
+write_db $build/7_0_groute.odb

@@ -41,3 +41,6 @@ cts-21,2026-12-25,uncommitted,clock tree (estimates),-,-,-,-,-,-,-
 cts-22,2026-12-25,7c29efa,global route and repair (clock check on its SPEF),-41.5,-420.1,-6.2,0,-,21366,60
 route-02,2026-12-25,ef97f49,signoff (full pass without a resume),8.4,0.0,-20.6,0,0,21465,61
 release-1.0,2026-12-25,26e4d09 (database of ef97f49),signoff --release on route-02's database,8.4,0.0,-20.6,0,0,21465,61
+groute-t1,2026-12-25,uncommitted,global route and repair from route-02's placement (hclk delay line),-23.2,-61.0,4.0,0,-,21413,60
+groute-t2,2026-12-25,612a46d,global route and repair (and sign-off's M5-M7 capacitance; 20 ps setup margin),-9.5,-9.5,4.0,0,-,21442,61
+route-03,2026-12-25,612a46d,final database from route-02's placement; signoff --only slack electrical clocks corners parasitics,11.3,0.0,-11.4,0,-,21442,61
