@@ -239,8 +239,10 @@ until that run exists.
        (runs/clock-tree-03.rst).
      - signoff slack (hold in shift) and make scan-sim. In route-02 the
        paths between the trees passed but one at FF (-1.9 ps), and 10
-       ahb_hrdata outputs missed output hold at FF; route-03 has the delay
-       line (runs/route-03.rst)
+       ahb_hrdata outputs missed output hold at FF. route-04, with the delay
+       line and a second hold repair in shift on the global route
+       (runs/hold-02.rst), passes hold in shift at every corner (+4.7 ps at
+       FF, output hold +29.2 ps) and make scan-sim (runs/route-04.rst)
    * - C-10
      - The SDC of the mux is not specified, and an idle branch could leave
        endpoints unclocked.

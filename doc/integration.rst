@@ -287,6 +287,13 @@ AHB-Lite port registers, so the fabric should see its hclk at that delay
 after the edge at our hclk pin. In shift mode the tester pins count from the
 mean arrival of scan_clk at the port registers in the same way.
 
+In release 1.0 the hclk registers take scan_clk in shift about 118 ps (SS)
+before that mean, which fails output hold on ahb_hrdata in shift (see the
+open items). The next layout (run route-04) feeds the hclk test mux through
+a delay line, and there every port register in shift sits within 29.0 ps of
+the scan_clk mean at SS (265.0 ps at SS, 208.6 ps at TT, 179.8 ps at FF).
+The functional modes do not change.
+
 .. list-table::
    :header-rows: 1
 

@@ -84,4 +84,9 @@ The shift hold stage on the new tree inserted 261 hold buffers (route-02:
 -120.8 ps), since the paths from hclk to clk_dp registers no longer start
 84 to 118 ps early.
 
-The routed figures are those of run route-03 (runs/route-03.rst).
+Routed, in run route-04 (runs/route-04.rst), sign-off reads the port
+registers in shift at most 29.0 ps from the scan_clk mean at SS (127.0 ps in
+route-02), output hold in shift passes with +29.2 ps at FF (route-02:
+-20.6 ps), and no path between the two trees misses hold. Run route-03
+(runs/hold-02.rst) had the same tree and left one such path at -11.4 ps, for
+the reason given there.

@@ -117,4 +117,7 @@ and fast corners on global-route parasitics.
 
 The fitted capacitance made the first repair find 220 slew violations where
 route-02's found 177, and the setup repair 974 endpoints where it found 459.
-The routed figures are those of run route-03 (runs/route-03.rst).
+Routed, route-03 (runs/hold-02.rst) and route-04 (runs/route-04.rst) have no
+pin over the slew limit at any corner; route-04's worst is 314.5 ps at SS.
+Setup at SS in gen4 was +11.3 ps in route-03 and +12.7 ps in route-04 after
+the routed ECO (route-02: +8.4 ps).

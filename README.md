@@ -8,14 +8,14 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of route-02: cells coloured by lane and shared logic, macros, pins and the top clock levels](runs/route-02-map.png)
+![Routed block of route-04: cells coloured by lane and shared logic, macros, pins and the top clock levels](runs/route-04-map.png)
 
-The picture is drawn from route-02's final.def by flow/layout_map.py. Each
+The picture is drawn from route-04's final.def by flow/layout_map.py. Each
 lane's cells have their own colour, the capture banks (B0 to B3) and pattern
 tables stand in the macro band above the lanes, the PHY pins run along the
 south edge and AHB-Lite, reset and scan along the north edge, and the black
 lines are clk_dp from the clock mux at the die's centre down to the third
-buffer level. A picture with every routed layer is runs/route-02.png.
+buffer level. A picture with every routed layer is runs/route-04.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -25,79 +25,98 @@ frozen at commit d5a2fdb.
 
 ## Status
 
+### Latest layout: route-04 (SIGNOFF PASS, not yet from a clean run)
+
+Run route-04 is the flow of commit 04c17e1 taken from route-02's placed
+database to the final database, and `signoff run
+signoff/rangeley_eia.toml --record` on it gave **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable,
+record because `--record` writes runs/signoff.csv instead of comparing it).
+The project's own checks pass on the same database: clock check, floorplan
+check, scan shift through all 16 chains, and the four-state simulations
+(runs/route-04.rst, runs/route-04-excerpt.txt).
+
+route-04 is not yet the sign-off of record. It was not one unbroken `make
+signoff` from a clean checkout: the stages up to placement are route-02's
+(their inputs did not change), and the later stages were restarted with
+`make` in a working copy where a flow file had changed. The flow runs at a
+fixed thread count, so a clean `make signoff` of this commit is expected to
+repeat route-04's figures and then pass the record check against
+runs/signoff.csv too; that run has not been made yet. signoff/pending is
+empty.
+
+The figures below come from route-04, with the sign-off run at commit
+04c17e1.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-04 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-04 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | route-04 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-04 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-04 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-04 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 final | route-04 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-04 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-04 |
+| Setup at SS, all modes | no negative slack | +12.7 ps (gen4), +258.7 ps (gen3), +563.5 ps (shift) | route-04 slack |
+| Hold, gen4 and gen3 | no negative slack | +4.7 ps at FF, +11.9 ps at TT, +27.3 ps at SS | route-04 slack |
+| Hold in shift | no negative slack | +4.7 ps at FF, +10.1 ps at TT, +12.7 ps at SS; output hold +29.2 ps at FF | route-04 slack |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.5 ps | route-04 electrical |
+| Port buffers | every port | all ports | route-04 electrical |
+| clk_dp insertion at SS | under 350 ps | 321.7 ps (gen4), 325.0 ps (gen3), 326.4 ps (shift) | make clock-check on route-04 |
+| clk_dp skew | 80 ps | 61.6 ps at SS, 55.6 ps at TT, 54.7 ps at FF | make clock-check on route-04 |
+| gen4 against gen3 at PHY registers | within 20 ps | 3.3 ps at SS | make clock-check on route-04 |
+| SLVT share | at most 32% | 15.2% | make clock-check on route-04 |
+| Clock pin slew at TT | at most 60 ps | 43.6 ps | route-04 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 29.0 ps (shift, bound 500 ps) | route-04 clocks |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-04 ir |
+| Registers against the RTL | all match | all match | route-04 rtl |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed | route-04 |
+| Scan shift through every chain | all chains | 16 of 16 on the final netlist | make scan-sim on route-04 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and final netlists | make xsim on route-04 |
+
+What changed from route-02 to route-04, each with its record in runs/:
+
+- The hclk test mux takes scan_clk through a delay line of ten BUFx4f, so
+  in shift the hclk registers sit at the clk_dp registers' mean arrival,
+  which the tester's strobe refers to, instead of 84 to 118 ps ahead of it.
+  That closed output hold on ahb_hrdata in shift (clock-tree-03.rst).
+- The repairs on the global route use sign-off's capacitance for M5 to M7
+  (7 to 44% over the platform's) and a 20 ps setup margin. That closed the
+  two long nets over the slew limit (slew-01.rst).
+- A new stage repairs hold in shift once more on the final global route,
+  after the gen4 repairs, which had split a flop's output net on a path
+  between the hclk and clk_dp trees (hold-02.rst).
+
 ### Release 1.0
 
 Release 1.0 is the layout of run route-02, built by `make signoff` from a
 clean clone of commit ef97f49, and judged by `make release` (`signoff run
-signoff/rangeley_eia.toml --release`) at commit 26e4d09, which adds only
-documents, the records of route-02, its pending list and the release rule to
-ef97f49. The release run gave SIGNOFF FAIL, with 27 checks passed and slack
-and electrical failed on the three open items below (runs/release-1.0.rst).
-**The block is not signed off.** The release goes to chip integration with
-every miss listed below and in signoff/pending, and with the hand-off views
-that `make views` writes from route-02's database (doc/integration.rst).
+signoff/rangeley_eia.toml --release`) at commit 26e4d09. The release run gave
+SIGNOFF FAIL, with 27 checks passed and slack and electrical failed on three
+items: output hold in shift (-20.6 ps at FF on 10 ahb_hrdata outputs), one
+hold path in shift (-1.9 ps at FF) and two pins over the slew limit (326.4 ps)
+(runs/release-1.0.rst). Release 1.0 is not signed off; route-04 closes those
+three items. doc/integration.rst and the hand-off views describe release 1.0.
 
-The figures below come from run route-02, `make signoff` in a fresh clone of
-commit ef97f49, from synthesis to the hand-off views without a stop or a
-resume (runs/route-02.rst). Its verdict was SIGNOFF FAIL: 25 checks passed,
-and slack, electrical, clocks and record failed. The clocks check failed only
-on a pending row under which nothing failed any more, and record only because
-the figures had moved from route-01's record, which a run with `--record`
-then renewed. The misses that remain are three, each in signoff/pending with
-its figure. Only a SIGNOFF PASS of `signoff run signoff/rangeley_eia.toml`
-signs the design off.
-
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-02 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-02 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | route-02 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-02 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-02 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-02 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 95,910 final | route-02 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-02 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61% routed | route-02 |
-| Setup at SS, all modes | no negative slack | +8.4 ps (gen4), +240.7 ps (gen3), +558.0 ps (shift) | route-02 slack |
-| Hold, gen4 and gen3 | no negative slack | +0.04 ps at FF, +12.5 ps at TT, +25.2 ps at SS | route-02 slack |
-| Hold in shift | no negative slack | +6.6 ps at SS; at FF -20.6 ps on 10 ahb_hrdata outputs and -1.9 ps on one register; -9.2 ps at TT on 9 outputs | route-02 slack |
-| Signal slew at SS | at most 320 ps | 2 pins over, worst 326.4 ps | route-02 electrical |
-| Port buffers | every port | all ports | route-02 electrical |
-| clk_dp insertion at SS | under 350 ps | 320.8 ps (gen4), 323.6 ps (gen3), 323.4 ps (shift) | make clock-check on route-02 |
-| clk_dp skew | 80 ps | 61.2 ps at SS, 54.8 ps at TT, 53.6 ps at FF | make clock-check on route-02 |
-| gen4 against gen3 at PHY registers | within 20 ps | 2.8 ps at SS | make clock-check on route-02 |
-| SLVT share | at most 32% | 15.5% | make clock-check on route-02 |
-| Clock pin slew at TT | at most 60 ps | 40.9 ps | route-02 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 7.9 ps | route-02 clocks |
-| Static IR drop | 3% per rail | VDD 2.62%, VSS 2.71% at 160.5 mW (estimates: typical-only SRAM views) | route-02 ir |
-| Registers against the RTL | all match | all match | route-02 rtl |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed | route-02 |
-| Scan shift through every chain | all chains | 16 of 16 on the final netlist | make scan-sim on route-02 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and final netlists | make xsim on route-02 |
+### Closed and open
 
 Closed: the specification, interface, integration notes and review table,
 the reference model, the RTL (frozen) with its testbench, coverage and
 mutants in CI, constraints for the three modes, the flow from synthesis
 through scan, clock tree, routing, ECO and GDS, the hand-off views, and the
-scan shift and four-state simulations. In route-02 the clock tree meets every
-target, IR drop is under 3% on both rails, the rtl check matches every
-register, and placement, size, structure, equivalence, crossings, macros,
-grid, routing, DRC, LVS, parasitics, power, corners, sdc, constrained,
-exceptions, gatesim and goals pass in sign-off.
+scan shift and four-state simulations. On route-04's database every check of
+`signoff run` passes and the project's clock check meets every target.
 
-Open (signoff/pending has each with its figure):
+Open:
 
-- Output hold in shift at FF and TT: the hclk registers now take scan_clk
-  through a buffer of their own at the pin, about 127 ps ahead of the mean
-  scan_clk arrival that the tester's strobe refers to, so 10 ahb_hrdata
-  outputs miss by up to 20.6 ps at FF. The routed ECO swaps flavours only and
-  closed 15 of the 30 endpoints it found. One register path between the
-  hclk and clk_dp trees misses by 1.9 ps at FF. These need delay buffers,
-  before routing or with new wires.
-- Two signal pins exceed the 320 ps slew limit at SS by up to 6.4 ps, on two
-  long nets whose SLVT drivers in lane 0's capture read mux no flavour swap
-  can speed up. The slew margin at global route (20%) did not cover these
-  long nets.
+- The unbroken `make signoff` of the current flow from a clean checkout has
+  not been run. Until it gives SIGNOFF PASS, route-04 is a working result
+  and release 1.0 (route-02, not signed off) is the hand-off.
+- The hand-off views and doc/integration.rst still describe release 1.0; the
+  views of route-04 were written in its working copy (`make views`) but are
+  not a release.
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
 - The four-state simulation gives the clock mux flops and select_age, which
@@ -106,8 +125,11 @@ Open (signoff/pending has each with its figure):
 - The hclk scan chain has 233 flops against about 1,013 in each clk_dp chain,
   since a chain stays in one clock domain.
 - The incremental global router crashes on this design (GRT-0229, GRT-0183),
-  so route repair reroutes every net and the ECO on the routed database only
-  swaps threshold flavours.
+  so each repair on the global route routes every net again, and the ECO on
+  the routed database only swaps threshold flavours.
+- The worst setup path (+12.7 ps at SS) is the register read from
+  access_address in the shared access logic to each lane's response data,
+  a long path whose wires change with every global route.
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
 
@@ -143,4 +165,5 @@ The flow needs the machine's EDA installation and nothing from the network:
 
 `build/` holds every result and is never committed. The whole of `make
 signoff` took 2 hours 32 minutes in route-02 at 4 threads (8 for detailed
-routing), with 34 GB of memory at its peak.
+routing), with 34 GB of memory at its peak. In route-04 the new hold stage in
+shift took 14 minutes and detailed routing 35.5 minutes (53 in route-02).
