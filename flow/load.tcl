@@ -67,3 +67,16 @@ proc global_route_layers {} {
   set_global_routing_layer_adjustment M3 0.30
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 }
+
+# Shift mode for hold repair, at the slow and fast corners
+# flow/shift_hold.sdc frees scan_mode and scan_en, since OpenSTA passes no
+# rising edge through an ICG whose enable is held at 1, and stops the
+# functional clocks where they join scan_clk.
+proc load_shift {odb} {
+  load_corners $odb
+  set ::clock_tree_built 1
+  set ::env(SDC_FILE) constraints/shift.sdc
+  load_timing
+  read_sdc flow/shift_hold.sdc
+  unset_dont_use $::env(SCAN_FLOP_SIZES)
+}

@@ -1,6 +1,5 @@
 # Hold in shift on the global route, then fill
 source flow/load.tcl
-load_corners 7_0_groute.odb
 
 # The repairs in flow/route.tcl see gen4, where the paths between the hclk and
 # clk_dp trees are crossings without a hold check, so they can undo what the
@@ -11,11 +10,7 @@ load_corners 7_0_groute.odb
 # lost 11.5 fF to those repairs (runs/hold-02.rst). So hold in shift is
 # repaired once more here, on the global route that detailed routing follows,
 # with a margin for the re-route that places the new buffers.
-set ::clock_tree_built 1
-set ::env(SDC_FILE) constraints/shift.sdc
-load_timing
-read_sdc flow/shift_hold.sdc
-unset_dont_use $::env(SCAN_FLOP_SIZES)
+load_shift 7_0_groute.odb
 extraction_layer_rc
 
 global_route_layers

@@ -1,16 +1,11 @@
 # Hold repair in shift mode, at the slow and fast corners
 source flow/load.tcl
-load_corners 6_cts.odb
 
 # In shift, scan_clk reaches the hclk registers through the hclk test mux and
 # the clk_dp registers through the clock mux, so the paths between the two
 # trees have a hold check that gen4 leaves out as a crossing. In route-01 39
 # of them missed by up to 60 ps (u_access_request to u_access_response).
-set ::clock_tree_built 1
-set ::env(SDC_FILE) constraints/shift.sdc
-load_timing
-read_sdc flow/shift_hold.sdc
-unset_dont_use $::env(SCAN_FLOP_SIZES)
+load_shift 6_cts.odb
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5

@@ -9,8 +9,11 @@ taken from route-02 (``make signoff`` of ef97f49), whose inputs did not
 change up to placement, and the stages from the clock tree on were run with
 ``make`` in a working copy, restarting where a flow file had changed
 (clock tree for commit 612a46d, global routing for 04c17e1). The flow runs at
-a fixed thread count, so a clean run of 04c17e1 is expected to repeat these
-figures; that run has not been made yet.
+a fixed thread count, but not to the bit: the shift hold stage, run twice
+more on the same input, gave the same instances, masters, places and nets
+each time, with three to six hold buffers in the bottom rows mirrored the
+other way (optimize_mirroring). A clean run of this flow is expected to come
+close to these figures, not to equal them; that run has not been made yet.
 
 It brings together the changes of runs/clock-tree-03.rst (delay line to the
 hclk test mux), runs/slew-01.rst (sign-off's upper-layer capacitance and a

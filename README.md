@@ -40,10 +40,12 @@ route-04 is not yet the sign-off of record. It was not one unbroken `make
 signoff` from a clean checkout: the stages up to placement are route-02's
 (their inputs did not change), and the later stages were restarted with
 `make` in a working copy where a flow file had changed. The flow runs at a
-fixed thread count, so a clean `make signoff` of this commit is expected to
-repeat route-04's figures and then pass the record check against
-runs/signoff.csv too; that run has not been made yet. signoff/pending is
-empty.
+fixed thread count, but not to the bit: two runs of the shift hold stage on
+the same input gave the same cells, places and nets, with a few hold buffers
+mirrored the other way. So a clean `make signoff` is expected to come close
+to route-04's figures, and the record check compares it against
+runs/signoff.csv within 2%; that run has not been made yet. signoff/pending
+is empty.
 
 The figures below come from route-04, with the sign-off run at commit
 04c17e1.
