@@ -242,7 +242,9 @@ until that run exists.
        ahb_hrdata outputs missed output hold at FF. route-04, with the delay
        line and a second hold repair in shift on the global route
        (runs/hold-02.rst), passes hold in shift at every corner (+4.7 ps at
-       FF, output hold +29.2 ps) and make scan-sim (runs/route-04.rst)
+       FF, output hold +29.2 ps) and make scan-sim (runs/route-04.rst). The
+       clean run route-05 of the same flow passes them too (+4.8 ps at FF,
+       output hold +28.9 ps; runs/route-05.rst).
    * - C-10
      - The SDC of the mux is not specified, and an idle branch could leave
        endpoints unclocked.
@@ -254,4 +256,5 @@ until that run exists.
      - No clock slew figure is given for the new tree.
      - minor
      - Sign-off reads every clock pin's slew at TT against 60 ps.
-     - signoff clocks (slew at TT): route-02 worst 40.9 ps, passed
+     - signoff clocks (slew at TT): route-02 worst 40.9 ps, route-05
+       worst 43.2 ps, passed

@@ -11,10 +11,10 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is that of run route-02, a ``make signoff`` of commit ef97f49 in a clean
-checkout that ran from synthesis to sign-off without a stop, and every figure
-here comes from it. Its verdict was SIGNOFF FAIL, so the block is not signed
-off (see `Open items`_).
+chip is release 2.0, the layout of run route-05: a ``make signoff`` of commit
+e406026 in a clean checkout that ran from synthesis to sign-off without a
+stop, and every figure here comes from it. Its verdict was SIGNOFF PASS in
+gen4, gen3 and shift (see `Sign-off`_).
 
 Hand-off views
 --------------
@@ -73,10 +73,10 @@ written SDCs stand alone, with that reference register named.
 Outline and pins
 ----------------
 
-.. figure:: ../runs/route-02-map.png
+.. figure:: ../runs/route-05-map.png
    :width: 100%
 
-   The routed block of route-02, drawn from final.def by flow/layout_map.py
+   The routed block of route-05, drawn from final.def by flow/layout_map.py
    (make build/flow/reports/final_map.png). Cells are coloured by instance
    name, the macros are outlined, the pins are marked by group, and the clk_dp
    and hclk trunks are drawn from their pins to the fourth level of buffers.
@@ -102,7 +102,7 @@ supply mesh takes M8 and M9. The abstract obstructs M1 to M9 from x = 2.16 to
      - VDD and VSS, M9 straps from y = 2.15 um to 151.21 um (VDD) and
        151.51 um (VSS) (see `Power`_)
    * - placed cells
-     - 95,910, utilization 60.6% of the core (route-02)
+     - 98,553, utilization 61.2% of the core (route-05)
 
 South edge
 ~~~~~~~~~~
@@ -190,17 +190,17 @@ Clocks
    * - clk_g4
      - 888.889 ps (1,125 MHz)
      - south, x 120.492
-     - 2.51
+     - 2.50
      - the Gen 4 branch of the clock mux
    * - clk_g3
      - 1,600 ps (625 MHz)
      - south, x 121.452
-     - 2.83
+     - 2.82
      - the Gen 3 branch of the clock mux
    * - hclk
      - 4 ns (250 MHz)
      - north, x 120.972
-     - 3.04
+     - 2.90
      - AHB-Lite, the hclk registers and the capture read ports
    * - scan_clk
      - 10 ns (100 MHz)
@@ -236,46 +236,46 @@ that ``make clock-check`` reads on the same SPEF.
      - Run
    * - gen4
      - SS
-     - 259.4
-     - 7.9
-     - 276.1
-     - route-02
+     - 259.8
+     - 8.7
+     - 275.9
+     - route-05
    * - gen4
      - TT
-     - 205.1
-     - 7.2
-     - 217.6
-     - route-02
+     - 205.4
+     - 7.8
+     - 217.3
+     - route-05
    * - gen4
      - FF
-     - 177.5
-     - 7.0
-     - 187.6
-     - route-02
+     - 177.8
+     - 7.6
+     - 187.3
+     - route-05
    * - gen3
      - SS
-     - 262.3
-     - 7.9
-     - 279.0
-     - route-02
+     - 262.7
+     - 8.7
+     - 278.8
+     - route-05
    * - gen3
      - TT
-     - 207.0
-     - 7.2
-     - 219.5
-     - route-02
+     - 207.4
+     - 7.8
+     - 219.3
+     - route-05
    * - gen3
      - FF
-     - 179.0
-     - 7.0
-     - 189.2
-     - route-02
+     - 179.4
+     - 7.6
+     - 189.0
+     - route-05
 
 The port budgets assume that the PHY clocks its port registers 150 ps after
 the edge at our clk_g4 or clk_g3 pin, in both generations. That is the one PHY
 clock trim. It serves both rates because the two functional branches of the
 mux are the same cells placed mirrored, so gen4 and gen3 reach the port
-registers within 2.8 ps of each other at SS (1.6 ps at FF) against the 20 ps
+registers within 2.9 ps of each other at SS (1.6 ps at FF) against the 20 ps
 that the specification allows. The PHY must not retune its clock when the
 rate changes.
 
@@ -287,12 +287,11 @@ AHB-Lite port registers, so the fabric should see its hclk at that delay
 after the edge at our hclk pin. In shift mode the tester pins count from the
 mean arrival of scan_clk at the port registers in the same way.
 
-In release 1.0 the hclk registers take scan_clk in shift about 118 ps (SS)
-before that mean, which fails output hold on ahb_hrdata in shift (see the
-open items). The next layout (run route-04) feeds the hclk test mux through
-a delay line, and there every port register in shift sits within 29.0 ps of
-the scan_clk mean at SS (265.0 ps at SS, 208.6 ps at TT, 179.8 ps at FF).
-The functional modes do not change.
+In shift, scan_clk reaches the hclk test mux through a delay line of ten
+buffers, so that the hclk registers take it near the clk_dp registers' mean
+arrival. Every port register in shift then sits within 29.0 ps of the
+scan_clk mean at SS (route-05). The delay line is not in the path of hclk in
+gen4 and gen3.
 
 .. list-table::
    :header-rows: 1
@@ -305,16 +304,16 @@ The functional modes do not change.
      - Run
    * - hclk, mean at 167 port registers
      - gen4, gen3
-     - 132.2
-     - 101.0
-     - 85.3
-     - route-02
+     - 132.7
+     - 101.6
+     - 85.9
+     - route-05
    * - scan_clk, mean at 654 port registers
      - shift
-     - 260.7
-     - 205.0
-     - 176.6
-     - route-02
+     - 265.2
+     - 208.8
+     - 180.0
+     - route-05
 
 Port budgets
 ------------
@@ -374,29 +373,29 @@ SS and every figure of the shift mode.
      - gen3 hold FF
      - Run
    * - phy_rx inputs
-     - 10.1
-     - 72.7
-     - 240.7
-     - 71.2
-     - route-02
+     - 27.7
+     - 59.6
+     - 258.4
+     - 58.0
+     - route-05
    * - phy_tx outputs
-     - 50.8
-     - 44.0
-     - 275.7
-     - 45.6
-     - route-02
+     - 58.5
+     - 42.9
+     - 283.3
+     - 44.5
+     - route-05
    * - AHB-Lite inputs
-     - 1,925.4
-     - 10.5
-     - 1,925.4
-     - 10.5
-     - route-02
+     - 1,901.5
+     - 22.4
+     - 1,901.5
+     - 22.4
+     - route-05
    * - AHB-Lite outputs, trig_out
-     - 1,164.5
-     - 53.3
-     - 1,164.5
-     - 53.3
-     - route-02
+     - 1,212.4
+     - 52.3
+     - 1,212.4
+     - 52.3
+     - route-05
 
 All figures are in ps. Paths from the capture banks to ahb_hrdata rest on the
 SRAMs' typical view (see `SRAM views`_).
@@ -458,17 +457,17 @@ taken west to east in the order of the chains' centres.
      - clk_dp
      - 1,013
      - inverting
-     - route-02
+     - route-05
    * - 7
      - hclk
      - 233
      - inverting
-     - route-02
+     - route-05
    * - 15
      - clk_dp
      - 1,008
      - non-inverting
-     - route-02
+     - route-05
 
 SDFH has only QN, so a chain inverts once at every flop, and its polarity
 follows its length. A full load takes 1,013 scan_clk cycles, about 10.1 us at
@@ -556,30 +555,30 @@ and the list must be rewritten to match it.
      - Value
      - Run
    * - total power, gen4 workload, TT
-     - 160.5 mW (estimate)
-     - route-02
+     - 160.8 mW (estimate)
+     - route-05
    * - leakage
-     - 2.8 mW at TT
-     - route-02
+     - 2.9 mW at TT
+     - route-05
    * - power per fakeregfile_128x64 in the workload
      - 3.83 mW (estimate)
-     - route-02
+     - route-05
    * - power per fakeram_256x64 in the workload
      - 3.15 mW (estimate)
-     - route-02
+     - route-05
    * - static drop, VDD
-     - 2.62% (18.3 mV at a clk_dp buffer in the channel between lane 3's
+     - 2.79% (19.5 mV at a clk_dp buffer in the channel between lane 3's
        capture banks, at 203.8 um by 102.3 um) (estimate)
-     - route-02
+     - route-05
    * - static drop, VSS
-     - 2.71% (18.9 mV at the same buffer) (estimate)
-     - route-02
+     - 2.84% (19.8 mV at the same buffer) (estimate)
+     - route-05
 
 The specification takes 1.5 mW per fakeram_256x64 and 1.2 mW per
 fakeregfile_128x64. Sign-off's power check reads those figures with the
 macros' typical Liberty and reported the per-macro powers above for the
 workload, about three times as much, 73.9 mW for all 20. With the stated
-figures added, the 20 macros take 99.1 mW of the block's 160.5 mW. The drop
+figures added, the 20 macros take 99.1 mW of the block's 160.8 mW. The drop
 figures rest on them. The limit is 3% per rail for the block alone, and the
 chip grid's own drop comes on top of it.
 
@@ -596,56 +595,18 @@ IR drop. The functional models of both macros are the project's own
 The macros' clock pins face the clock trunk, and their write clocks hang on
 leaves of the register tree.
 
-Open items
-----------
+Sign-off
+--------
 
-The block is not signed off. Run route-02 gave SIGNOFF FAIL, with 25 checks
-passed and four failed: slack, clocks, electrical and record. The misses in
-the layout are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Target
-     - Run
-   * - output hold in shift, ahb_hrdata
-     - -20.6 ps at FF on 10 endpoints, -9.2 ps at TT on 9
-       (u_access_request/response_data[22] to ahb_hrdata[22])
-     - at least 0
-     - route-02
-   * - hold in shift at FF
-     - -1.9 ps on 1 endpoint (u_access_request/held_write_data[20] to
-       u_access_response/access_write_data[20])
-     - at least 0
-     - route-02
-   * - signal slew at SS, every mode
-     - 2 pins over, worst 326.4 ps (u_ahb_slave/_490_/B)
-     - 320 ps
-     - route-02
-
-In shift the ahb_hrdata registers take scan_clk through the short hclk tree
-(79 ps at FF), while the output delay counts from the mean scan_clk arrival
-at the port registers (176.6 ps at FF), most of which sit on the clk_dp tree.
-The output hold check therefore starts about 100 ps behind. Shift is a test
-mode, and in gen4 and gen3 every output meets hold at FF with at least
-44.0 ps.
-
-The other two failures are records rather than misses. The clocks check
-measured every figure within its limit (clock pin slew 40.9 ps at TT against
-60 ps), and failed only because signoff/pending of commit ef97f49 still held
-route-01's row for the clock slew miss, which no longer matches a failure. The
-record check failed because three figures moved from those recorded for
-route-01 in runs/signoff.csv: hold slack (-20.6 against -81.0 ps), power
-(160.5 against 157.3 mW) and wire length (515.3 against 529.5 mm). A sign-off
-run with --record renews them.
-
-Every other miss of route-01 is closed in route-02. Hold in gen4 and gen3
-at FF is met (0.04 ps), every scan_in port has its buffer, the clock pin
-slew is within its limit, the static drop is under 3% on both rails, and the
-rtl check passes. ``make clock-check`` on route-02's final database with
-sign-off's SPEF passes with these figures.
+Run route-05, ``make signoff`` of commit e406026 in a clean checkout, gave
+SIGNOFF PASS with 29 checks passed and none failed (frozen, antenna, rebuilt,
+levels and faults not applicable to this block). ``make release`` on the same
+database, which applies the release bars, gave SIGNOFF PASS as well
+(runs/release-2.0.rst). signoff/pending is empty. The project's own checks
+passed on the same database: the floorplan check, scan shift through all 16
+chains of the final netlist, the four-state reset simulations of the
+synthesized and final netlists, and ``make clock-check`` on sign-off's SPEF
+with these figures.
 
 .. list-table::
    :header-rows: 1
@@ -655,35 +616,75 @@ sign-off's SPEF passes with these figures.
      - Limit
      - Run
    * - clk_dp insertion at SS, latest register
-     - 320.8 ps (gen4), 323.6 ps (gen3), 323.4 ps (shift)
+     - 320.4 ps (gen4), 323.3 ps (gen3), 325.5 ps (shift)
      - under 350 ps
-     - route-02
+     - route-05
    * - clk_dp skew
-     - 61.2 ps at SS, 54.8 ps at TT, 53.6 ps at FF
+     - 59.9 ps at SS, 54.0 ps at TT, 53.1 ps at FF
      - 80 ps
-     - route-02
+     - route-05
    * - PHY port registers, gen4 against gen3, mean late arrival at SS
-     - 276.1 against 279.0 ps
+     - 275.9 against 278.8 ps
      - within 20 ps
-     - route-02
+     - route-05
    * - SLVT cells
-     - 15.5% (14,833 of 95,910)
+     - 15.2% (14,989 of 98,553)
      - at most 32%
-     - route-02
+     - route-05
 
-Setup in gen4 at SS is met by 8.4 ps (inside the datapath access logic), at
-the phy_rx inputs by 10.1 ps and at the phy_tx outputs by 50.8 ps. These are
-the margins of the layout that goes to the chip.
+The margins of the layout that goes to the chip, from sign-off's slack and
+electrical checks of route-05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - setup at SS, gen4 / gen3 / shift
+     - +9.4 / +258.4 / +563.6 ps
+     - route-05
+   * - hold in gen4 and gen3, FF / TT / SS
+     - +4.8 / +11.9 / +27.3 ps
+     - route-05
+   * - hold in shift, FF / TT / SS
+     - +4.8 / +10.7 / +13.3 ps
+     - route-05
+   * - output hold in shift, FF
+     - +28.9 ps
+     - route-05
+   * - signal slew at SS
+     - 0 pins over 320 ps, worst 314.9 ps
+     - route-05
+   * - clock pin slew at TT
+     - 43.2 ps, against 60 ps
+     - route-05
+
+The worst setup path at SS in gen4 is inside the block, from the shared access
+logic's address register to a lane's response data. At the PHY ports the
+least setup margin is 27.7 ps at the phy_rx inputs and 58.5 ps at the phy_tx
+outputs. The worst hold at FF, +4.8 ps, is a scan path inside lane 0's
+capture write. This margin comes on top of the 8 ps hold uncertainty, but
+the sign-off command's notes on this kit (``signoff help closing``) report
+flat timing of a chip that read hold inside a block 4 to 6 ps worse than the
+block timed alone. The chip's flat timing with the
+block's netlist and SPEF must therefore check hold inside the block at FF,
+since the block's own figure does not cover that difference.
+
+Release 1.0, the layout of run route-02, was not signed off (output hold in
+shift on ahb_hrdata, one hold path in shift and two pins over the slew limit;
+runs/release-1.0.rst). Release 2.0 replaces it, and nothing of release 1.0
+should be used.
 
 What was run
 ~~~~~~~~~~~~
 
-``make views`` (flow/views.tcl of commit ef97f49) ran at the end of route-02
+``make views`` (flow/views.tcl of commit e406026) ran at the end of route-05
 on its final database with the SPEF of its sign-off run, and every view in the
 first table was written. Its timing reports agree with sign-off's slack
-figures of the same run (8.4 ps of setup in gen4 at SS, -20.6 ps of hold in
-shift at FF on 11 endpoints). runs/views-excerpt-route-02.txt holds their
-summaries, and runs/views-excerpt-route-01.txt those of route-01. The timing
-models have not been read back at a chip level, the abstract has not been
-placed in a chip floorplan, and flat timing of a chip with the block has not
-been run, since no chip netlist exists in this project.
+figures of the same run (9.4 ps of setup in gen4 at SS, 4.8 ps of hold at FF).
+runs/views-excerpt-route-05.txt holds their summaries; those of route-01 and
+route-02 are kept beside it. The timing models have not been read back at a
+chip level, the abstract has not been placed in a chip floorplan, and flat
+timing of a chip with the block has not been run, since no chip netlist exists
+in this project.

@@ -687,18 +687,18 @@ check needs (runs/rtl-check.rst). The same RTL then gave 87,277 cells and
 floorplan, that is 11,528 + 7,303 = 18,831 um2 in 35,412 um2 (53.8% with the
 tap cells).
 
-Run route-02 builds the layout that goes to the chip on this outline. Its
+Run route-05 builds the layout that goes to the chip on this outline. Its
 floorplan reads 53.2% (53.8% with the tap cells), as above. Placement with
-the scan flops, the clock tree, repair and global routing bring the area to
-21,465 um2 with the macros and tap cells, and detailed routing and the ECO
-leave it there, so the routed block holds 60.6% of the core (the flow's log
-rounds it to 61%). Without the macros and tap cells, the standard cells take
-13,945 um2. Of the 95,910 placed cells, 15.5% are SLVT.
+the scan flops, the clock tree, repair, global routing and the hold buffers of
+the shift mode bring the area to 21,666 um2 with the macros and tap cells,
+and detailed routing and the ECO leave it there, so the routed block holds
+61.2% of the core. Without the macros and tap cells, the standard cells take
+14,146 um2. Of the 98,553 placed cells, 15.2% are SLVT.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage of route-02
+   * - Stage of route-05
      - Area with macros and taps (um2)
      - Utilization
    * - floorplan
@@ -707,15 +707,18 @@ rounds it to 61%). Without the macros and tap cells, the standard cells take
    * - placement with scan flops
      - 20,358
      - 57.5%
-   * - clock tree and repair
-     - 21,312
+   * - clock tree, repair and hold in shift
+     - 21,333
      - 60.2%
-   * - global routing
-     - 21,465
-     - 60.6%
+   * - global routing and repair
+     - 21,442
+     - 60.5%
+   * - hold in shift on the global route
+     - 21,666
+     - 61.2%
    * - final.odb
-     - 21,465
-     - 60.6%
+     - 21,666
+     - 61.2%
 
 Clock tree
 ----------
@@ -827,45 +830,45 @@ the transmit outputs allow.
 
 At global routing (run cts-22) the same tree read 360.7 ps of insertion in
 gen4 and 85.6 ps of skew, and that left open whether the 15 ps kept for
-routing was enough. The routed tree of run route-02 settles it. With
-``make clock-check`` on sign-off's SPEF it reads 320.8 ps of insertion in
-gen4 and 61.2 ps of skew at SS, so the latest register sits 14.2 ps inside
-the 335 ps budget and 29.2 ps under the 350 ps limit, and the skew is 18.8 ps
+routing was enough. The routed tree settles it. In run route-05,
+``make clock-check`` on sign-off's SPEF reads 320.4 ps of insertion in
+gen4 and 59.9 ps of skew at SS, so the latest register sits 14.6 ps inside
+the 335 ps budget and 29.6 ps under the 350 ps limit, and the skew is 20.1 ps
 under its 80 ps limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part, routed at SS (route-02)
+   * - Part, routed at SS (route-05)
      - Budget (ps)
      - gen4 (ps)
      - gen3 (ps)
      - shift (ps)
    * - pin to the OR gate's output (feed, gate and OR gate)
      - 105
-     - 94.9
-     - 97.8
-     - 97.6
+     - 95.0
+     - 97.9
+     - 100.0
    * - OR gate's output to the latest register
      - 230
-     - 225.9
-     - 225.8
-     - 225.8
+     - 225.4
+     - 225.4
+     - 225.5
    * - insertion, latest register
      - 335
-     - 320.8
-     - 323.6
-     - 323.4
+     - 320.4
+     - 323.3
+     - 325.5
    * - skew across the sinks
      - 80 (limit)
-     - 61.2
-     - 61.2
-     - 61.2
+     - 59.9
+     - 59.9
+     - 59.9
 
 The second row takes in the net from the OR gate to the root buffer, which
-the budget counts in the mux. Skew is 54.8 ps at TT and 53.6 ps at FF. At the
-PHY port registers the mean late arrival at SS is 276.1 ps in gen4 and
-279.0 ps in gen3, 2.8 ps apart and under the 300 ps that the transmit outputs
+the budget counts in the mux. Skew is 54.0 ps at TT and 53.1 ps at FF. At the
+PHY port registers the mean late arrival at SS is 275.9 ps in gen4 and
+278.8 ps in gen3, 2.9 ps apart and under the 300 ps that the transmit outputs
 allow.
 
 Budgets
@@ -971,27 +974,27 @@ drop is outside this block. The SRAMs are taken at their Liberty power on the
 testbench's workload plus 1.5 mW per fakeram_256x64 and 1.2 mW per
 fakeregfile_128x64.
 
-Sign-off's power check on run route-02 reads these figures for the gen4
+Sign-off's power check on run route-05 reads these figures for the gen4
 workload at TT. All of them are estimates, since the SRAM power rests on
 typical-only views and the stated figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part (route-02)
+   * - Part (route-05)
      - Power (mW)
    * - whole block
-     - 160.5
+     - 160.8
    * - 20 SRAMs, stated figures included
      - 99.1
    * - clock network
      - 26.3
    * - registers
-     - 24.2
+     - 24.1
    * - combinational cells
-     - 11.0
+     - 11.4
    * - leakage, included above
-     - 2.8
+     - 2.9
 
 Grid
 ~~~~
@@ -1109,11 +1112,12 @@ column at x = 250 um lies just outside the die, so that corner is fed from
 bumps about 40 um away. These are estimates, since the SRAM power rests on
 typical-only views and a stated figure.
 
-On the routed block of run route-02, with its own instance powers
-(160.5 mW), sign-off's IR check reads 2.62% (18.3 mV) on VDD and 2.71%
-(18.9 mV) on VSS against the 3% limit. Both worst points are at the same
-clk_dp buffer (clkbuf_7_120__f_clk_dp, at 203.8 um by 102.3 um), which sits
-in the channel between the capture banks of lane 3.
+On the routed block of run route-05, with its own instance powers
+(160.8 mW), sign-off's IR check reads 2.79% (19.5 mV) on VDD and 2.84%
+(19.8 mV) on VSS against the 3% limit (route-02, before the hold buffers of
+the shift mode: 2.62% and 2.71%). Both worst points are at the same clk_dp
+buffer (clkbuf_7_120__f_clk_dp, at 203.8 um by 102.3 um), which sits in the
+channel between the capture banks of lane 3.
 
 Estimate before routing
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,3 +45,4 @@ groute-t1,2026-12-25,uncommitted,global route and repair from route-02's placeme
 groute-t2,2026-12-25,612a46d,global route and repair (and sign-off's M5-M7 capacitance; 20 ps setup margin),-9.5,-9.5,4.0,0,-,21442,61
 route-03,2026-12-25,612a46d,final database from route-02's placement; signoff --only slack electrical clocks corners parasitics,11.3,0.0,-11.4,0,-,21442,61
 route-04,2026-12-25,04c17e1,final database from route-02's placement; full signoff --record (SIGNOFF PASS),12.7,0.0,4.7,0,0,21666,61
+route-05,2026-12-25,e406026,make signoff from a clean clone without a resume; signoff run (SIGNOFF PASS) and project checks pass,9.4,0.0,4.8,0,0,21666,61

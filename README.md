@@ -8,14 +8,14 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of route-04: cells coloured by lane and shared logic, macros, pins and the top clock levels](runs/route-04-map.png)
+![Routed block of route-05: cells coloured by lane and shared logic, macros, pins and the top clock levels](runs/route-05-map.png)
 
-The picture is drawn from route-04's final.def by flow/layout_map.py. Each
+The picture is drawn from route-05's final.def by flow/layout_map.py. Each
 lane's cells have their own colour, the capture banks (B0 to B3) and pattern
 tables stand in the macro band above the lanes, the PHY pins run along the
 south edge and AHB-Lite, reset and scan along the north edge, and the black
 lines are clk_dp from the clock mux at the die's centre down to the third
-buffer level. A picture with every routed layer is runs/route-04.png.
+buffer level. A picture with every routed layer is runs/route-05.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -25,60 +25,52 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Latest layout: route-04 (SIGNOFF PASS, not yet from a clean run)
+### Sign-off of record: route-05 (SIGNOFF PASS)
 
-Run route-04 is the flow of commit 04c17e1 taken from route-02's placed
-database to the final database, and `signoff run
-signoff/rangeley_eia.toml --record` on it gave **SIGNOFF PASS** (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not applicable,
-record because `--record` writes runs/signoff.csv instead of comparing it).
-The project's own checks pass on the same database: clock check, floorplan
-check, scan shift through all 16 chains, and the four-state simulations
-(runs/route-04.rst, runs/route-04-excerpt.txt).
+Run route-05 is `make signoff` in a clean clone of commit e406026, with an
+empty build folder and no stage resumed. It took 2 hours 8 minutes from
+synthesis to the end of the project's checks. `signoff run signoff/rangeley_eia.toml` gave
+**SIGNOFF PASS** in gen4, gen3 and shift: 29 checks passed, none failed, and
+frozen, antenna, rebuilt, levels and faults are not applicable to this block.
+The record check compared it against runs/signoff.csv (route-04's figures)
+and passed. The project's own checks passed on the same database: the
+floorplan check, the clock check on sign-off's SPEF, scan shift through all
+16 chains and the four-state simulations of both netlists
+(runs/route-05.rst, runs/route-05-excerpt.txt). signoff/pending is empty.
 
-route-04 is not yet the sign-off of record. It was not one unbroken `make
-signoff` from a clean checkout: the stages up to placement are route-02's
-(their inputs did not change), and the later stages were restarted with
-`make` in a working copy where a flow file had changed. The flow runs at a
-fixed thread count, but not to the bit: two runs of the shift hold stage on
-the same input gave the same cells, places and nets, with a few hold buffers
-mirrored the other way. So a clean `make signoff` is expected to come close
-to route-04's figures, and the record check compares it against
-runs/signoff.csv within 2%; that run has not been made yet. signoff/pending
-is empty.
-
-The figures below come from route-04, with the sign-off run at commit
-04c17e1.
+The figures below come from route-05, at commit e406026.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-04 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-04 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | route-04 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-04 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-04 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-04 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 final | route-04 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-04 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-04 |
-| Setup at SS, all modes | no negative slack | +12.7 ps (gen4), +258.7 ps (gen3), +563.5 ps (shift) | route-04 slack |
-| Hold, gen4 and gen3 | no negative slack | +4.7 ps at FF, +11.9 ps at TT, +27.3 ps at SS | route-04 slack |
-| Hold in shift | no negative slack | +4.7 ps at FF, +10.1 ps at TT, +12.7 ps at SS; output hold +29.2 ps at FF | route-04 slack |
-| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.5 ps | route-04 electrical |
-| Port buffers | every port | all ports | route-04 electrical |
-| clk_dp insertion at SS | under 350 ps | 321.7 ps (gen4), 325.0 ps (gen3), 326.4 ps (shift) | make clock-check on route-04 |
-| clk_dp skew | 80 ps | 61.6 ps at SS, 55.6 ps at TT, 54.7 ps at FF | make clock-check on route-04 |
-| gen4 against gen3 at PHY registers | within 20 ps | 3.3 ps at SS | make clock-check on route-04 |
-| SLVT share | at most 32% | 15.2% | make clock-check on route-04 |
-| Clock pin slew at TT | at most 60 ps | 43.6 ps | route-04 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 29.0 ps (shift, bound 500 ps) | route-04 clocks |
-| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-04 ir |
-| Registers against the RTL | all match | all match | route-04 rtl |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS passed | route-04 |
-| Scan shift through every chain | all chains | 16 of 16 on the final netlist | make scan-sim on route-04 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and final netlists | make xsim on route-04 |
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-05 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-05 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | route-05 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-05 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-05 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-05 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 final | route-05 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-05 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-05 |
+| Setup at SS, all modes | no negative slack | +9.4 ps (gen4), +258.4 ps (gen3), +563.6 ps (shift) | route-05 slack |
+| Hold, gen4 and gen3 | no negative slack | +4.8 ps at FF, +11.9 ps at TT, +27.3 ps at SS | route-05 slack |
+| Hold in shift | no negative slack | +4.8 ps at FF, +10.7 ps at TT, +13.3 ps at SS; output hold +28.9 ps at FF | route-05 slack |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.9 ps | route-05 electrical |
+| Port buffers | every port | all ports | route-05 electrical |
+| clk_dp insertion at SS | under 350 ps | 320.4 ps (gen4), 323.3 ps (gen3), 325.5 ps (shift) | make clock-check on route-05 |
+| clk_dp skew | 80 ps | 59.9 ps at SS, 54.0 ps at TT, 53.1 ps at FF | make clock-check on route-05 |
+| gen4 against gen3 at PHY registers | within 20 ps | 2.9 ps at SS | make clock-check on route-05 |
+| SLVT share | at most 32% | 15.2% | make clock-check on route-05 |
+| Clock pin slew at TT | at most 60 ps | 43.2 ps | route-05 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.7 ps (gen4), 29.0 ps (shift, bound 500 ps) | route-05 clocks |
+| Static IR drop | 3% per rail | VDD 2.79%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-05 ir |
+| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-05 rtl |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on five draws of 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | route-05, release-2.0 |
+| Scan shift through every chain | all chains | 16 of 16 on the final netlist | make scan-sim on route-05 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and final netlists | make xsim on route-05 |
 
-What changed from route-02 to route-04, each with its record in runs/:
+What changed from route-02 to route-05, each with its record in runs/
+(route-04 was the same flow, run in a working copy from route-02's
+placement):
 
 - The hclk test mux takes scan_clk through a delay line of ten BUFx4f, so
   in shift the hclk registers sit at the clk_dp registers' mean arrival,
@@ -91,36 +83,38 @@ What changed from route-02 to route-04, each with its record in runs/:
   after the gen4 repairs, which had split a flop's output net on a path
   between the hclk and clk_dp trees (hold-02.rst).
 
-### Release 1.0
+### Release 2.0
 
-Release 1.0 is the layout of run route-02, built by `make signoff` from a
-clean clone of commit ef97f49, and judged by `make release` (`signoff run
-signoff/rangeley_eia.toml --release`) at commit 26e4d09. The release run gave
-SIGNOFF FAIL, with 27 checks passed and slack and electrical failed on three
-items: output hold in shift (-20.6 ps at FF on 10 ahb_hrdata outputs), one
-hold path in shift (-1.9 ps at FF) and two pins over the slew limit (326.4 ps)
-(runs/release-1.0.rst). Release 1.0 is not signed off; route-04 closes those
-three items. doc/integration.rst and the hand-off views describe release 1.0.
+Release 2.0 is the layout of run route-05. `make release` (`signoff run
+signoff/rangeley_eia.toml --release`) on the database that route-05's `make
+signoff` left, at the same commit, gave **SIGNOFF PASS** under the release
+bars, with 29 checks passed (runs/release-2.0.rst). doc/integration.rst and the hand-off views describe
+release 2.0. The views are build results: `make signoff` of commit e406026 or
+later rebuilds them, and runs/views-excerpt-route-05.txt holds their timing
+summaries. Release 1.0 (route-02, runs/release-1.0.rst) was not signed off
+and is replaced.
 
 ### Closed and open
 
 Closed: the specification, interface, integration notes and review table,
 the reference model, the RTL (frozen) with its testbench, coverage and
 mutants in CI, constraints for the three modes, the flow from synthesis
-through scan, clock tree, routing, ECO and GDS, the hand-off views, and the
-scan shift and four-state simulations. On route-04's database every check of
-`signoff run` passes and the project's clock check meets every target.
+through scan, clock tree, routing, ECO and GDS, the hand-off views, the scan
+shift and four-state simulations, and sign-off: one unbroken `make signoff`
+from a clean checkout (route-05) gives SIGNOFF PASS, and the project's clock
+check meets every target on its database.
 
-Open:
+Open, or known and left as it is:
 
-- The unbroken `make signoff` of the current flow from a clean checkout has
-  not been run. Until it gives SIGNOFF PASS, route-04 is a working result
-  and release 1.0 (route-02, not signed off) is the hand-off.
-- The hand-off views and doc/integration.rst still describe release 1.0; the
-  views of route-04 were written in its working copy (`make views`) but are
-  not a release.
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
+- Hold at FF is met by 4.8 ps. The sign-off command's notes on this kit
+  report that flat timing of a chip read hold inside a block 4 to 6 ps worse
+  than the block alone, so the chip's flat timing must check it
+  (doc/integration.rst). No chip exists here to run that.
+- The flow repeats closely but not to the bit: route-04 and route-05 agree
+  in every report up to detailed routing, and setup after it differed by
+  3.3 ps (runs/route-05.rst).
 - The four-state simulation gives the clock mux flops and select_age, which
   have no reset by design, a known value whenever they would be unknown
   before 32 ns (doc/specification.rst, "Four-state reset simulation").
@@ -129,9 +123,9 @@ Open:
 - The incremental global router crashes on this design (GRT-0229, GRT-0183),
   so each repair on the global route routes every net again, and the ECO on
   the routed database only swaps threshold flavours.
-- The worst setup path (+12.7 ps at SS) is the register read from
+- The worst setup path (+9.4 ps at SS) is the register read from
   access_address in the shared access logic to each lane's response data,
-  a long path whose wires change with every global route.
+  a long path whose wires change with every detailed route.
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
 
@@ -166,6 +160,6 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make ir-estimate` | static IR drop of the placed design, and the chip grid's feed points |
 
 `build/` holds every result and is never committed. The whole of `make
-signoff` took 2 hours 32 minutes in route-02 at 4 threads (8 for detailed
-routing), with 34 GB of memory at its peak. In route-04 the new hold stage in
-shift took 14 minutes and detailed routing 35.5 minutes (53 in route-02).
+signoff` took 2 hours 8 minutes in route-05 at 4 threads (8 for detailed
+routing), with 34 GB of memory at its peak: 39 minutes of it detailed
+routing, 23 the signoff run and 18 the project's checks and views.
