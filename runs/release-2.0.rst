@@ -41,7 +41,8 @@ release:
   are checked by ``make scan-sim`` instead.
 - mutants: two control mutants of the default draw survive (18 of 20
   caught, against the bar of 14), both in the injector's logic that builds
-  the head of the next codeword.
+  the head of the next codeword. runs/mutants-01.rst gives the
+  reasons that no test catches them.
 - Timing, power and IR drop at the SRAMs are estimates, since both SRAMs have
   typical-only views, and the power has no glitch component.
 

@@ -46,3 +46,4 @@ groute-t2,2026-12-25,612a46d,global route and repair (and sign-off's M5-M7 capac
 route-03,2026-12-25,612a46d,final database from route-02's placement; signoff --only slack electrical clocks corners parasitics,11.3,0.0,-11.4,0,-,21442,61
 route-04,2026-12-25,04c17e1,final database from route-02's placement; full signoff --record (SIGNOFF PASS),12.7,0.0,4.7,0,0,21666,61
 route-05,2026-12-25,e406026,make signoff from a clean clone without a resume; signoff run (SIGNOFF PASS) and project checks pass,9.4,0.0,4.8,0,0,21666,61
+mutants-01,2026-12-25,e406026,signoff --only bench coverage mutants; survivors 100 and 106 run in lockstep and proved at the injector under input assumptions,-,-,-,-,-,-,-

@@ -126,6 +126,11 @@ Open, or known and left as it is:
 - The worst setup path (+9.4 ps at SS) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
+- Two control mutants of sign-off's default draw survive (18 of 20 caught,
+  the bar is 14). Both sit in the injector's build of the next codeword's
+  head. They changed no port in lockstep runs of the whole bench, and a
+  k-induction proof shows they cannot under three input assumptions that are
+  argued, not proved, so no test was added (runs/mutants-01.rst).
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
 
