@@ -15,7 +15,7 @@ Verdict
    SIGNOFF PASS rangeley_eia: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check passed under the release bars, record included (compared against
-runs/signoff.csv), and signoff/pending is empty, so no open item stands
+route-04's figures, which runs/signoff.csv held then), and signoff/pending is empty, so no open item stands
 against the release. The figures are those of route-05: setup +9.4 ps at SS
 in gen4, hold +4.8 ps at FF, 0 pins over the slew limit, IR drop 2.79% and
 2.84%, 160.8 mW.

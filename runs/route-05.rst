@@ -66,10 +66,13 @@ Sign-off
 ``signoff run signoff/rangeley_eia.toml`` (no ``--record``) gave **SIGNOFF
 PASS rangeley_eia: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults**. The record check compared the run against runs/signoff.csv,
-which holds route-04's figures, and passed on all 15 of them: setup slack
+which then held route-04's figures, and passed on all 15 of them: setup slack
 9.4 against 12.7 ps and hold slack 4.8 against 4.7 ps, both within the
-check's 17.8 ps; every other figure equal or within 0.1%. runs/signoff.csv was
-not renewed from this run. signoff/pending is empty.
+check's 17.8 ps; every other figure equal or within 0.1%. signoff/pending is
+empty. Afterwards ``signoff run signoff/rangeley_eia.toml --record`` on the
+same database and commit (2026-12-25 23:53 to 2026-12-26 00:20) gave SIGNOFF PASS (28 passed,
+record not applicable since it writes) with the same figures, and
+runs/signoff.csv now holds route-05's figures.
 
 The project's own checks on the same database, run by ``make signoff``:
 ``make check-floorplan`` passed, ``make clock-check`` on sign-off's SPEF

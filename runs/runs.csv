@@ -47,3 +47,4 @@ route-03,2026-12-25,612a46d,final database from route-02's placement; signoff --
 route-04,2026-12-25,04c17e1,final database from route-02's placement; full signoff --record (SIGNOFF PASS),12.7,0.0,4.7,0,0,21666,61
 route-05,2026-12-25,e406026,make signoff from a clean clone without a resume; signoff run (SIGNOFF PASS) and project checks pass,9.4,0.0,4.8,0,0,21666,61
 mutants-01,2026-12-25,e406026,signoff --only bench coverage mutants; survivors 100 and 106 run in lockstep and proved at the injector under input assumptions,-,-,-,-,-,-,-
+record-05,2026-12-26,e406026,signoff --record on route-05 database (SIGNOFF PASS); runs/signoff.csv renewed,9.4,0.0,4.8,0,0,21666,61

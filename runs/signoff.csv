@@ -6,11 +6,11 @@ rangeley_eia,core_area_um2,35411.9
 rangeley_eia,die_area_um2,37100.9
 rangeley_eia,excepted_endpoints,596
 rangeley_eia,exceptions,44
-rangeley_eia,hold_slack_ns,0.00474
+rangeley_eia,hold_slack_ns,0.004829
 rangeley_eia,max_delays_ns,2.48889
 rangeley_eia,period_ns,0.888889
-rangeley_eia,power_mw,160.841
-rangeley_eia,setup_slack_ns,0.012661
+rangeley_eia,power_mw,160.84
+rangeley_eia,setup_slack_ns,0.009406
 rangeley_eia,synth_cells,87277
 rangeley_eia,timed_endpoints,98808
-rangeley_eia,wire_length_um,516946
+rangeley_eia,wire_length_um,516950

@@ -29,14 +29,16 @@ frozen at commit d5a2fdb.
 
 Run route-05 is `make signoff` in a clean clone of commit e406026, with an
 empty build folder and no stage resumed. It took 2 hours 8 minutes from
-synthesis to the end of the project's checks. `signoff run signoff/rangeley_eia.toml` gave
-**SIGNOFF PASS** in gen4, gen3 and shift: 29 checks passed, none failed, and
-frozen, antenna, rebuilt, levels and faults are not applicable to this block.
-The record check compared it against runs/signoff.csv (route-04's figures)
-and passed. The project's own checks passed on the same database: the
-floorplan check, the clock check on sign-off's SPEF, scan shift through all
-16 chains and the four-state simulations of both netlists
-(runs/route-05.rst, runs/route-05-excerpt.txt). signoff/pending is empty.
+synthesis to the end of the project's checks. `signoff run
+signoff/rangeley_eia.toml` gave **SIGNOFF PASS** in gen4, gen3 and shift: 29
+checks passed, none failed, and frozen, antenna, rebuilt, levels and faults
+are not applicable to this block. The record check compared it against
+route-04's figures and passed, and runs/signoff.csv was then renewed from
+route-05 by a `--record` run on the same database, which also passed. The project's own checks
+passed on the same database: the floorplan check, the clock check on
+sign-off's SPEF, scan shift through all 16 chains and the four-state
+simulations of both netlists (runs/route-05.rst, runs/route-05-excerpt.txt).
+signoff/pending is empty.
 
 The figures below come from route-05, at commit e406026.
 
@@ -88,11 +90,11 @@ placement):
 Release 2.0 is the layout of run route-05. `make release` (`signoff run
 signoff/rangeley_eia.toml --release`) on the database that route-05's `make
 signoff` left, at the same commit, gave **SIGNOFF PASS** under the release
-bars, with 29 checks passed (runs/release-2.0.rst). doc/integration.rst and the hand-off views describe
-release 2.0. The views are build results: `make signoff` of commit e406026 or
-later rebuilds them, and runs/views-excerpt-route-05.txt holds their timing
-summaries. Release 1.0 (route-02, runs/release-1.0.rst) was not signed off
-and is replaced.
+bars, with 29 checks passed (runs/release-2.0.rst). doc/integration.rst and
+the hand-off views describe release 2.0. The views are build results: `make
+signoff` of commit e406026 or later rebuilds them, and
+runs/views-excerpt-route-05.txt holds their timing summaries. Release 1.0
+(route-02, runs/release-1.0.rst) was not signed off and is replaced.
 
 ### Closed and open
 
