@@ -1,6 +1,7 @@
 # Rangeley-EIA build
 
 include flow/config.mk
+-include eco/eco.mk
 -include flow/signoff.mk
 -include flow/views.mk
 -include flow/sim.mk

@@ -78,12 +78,26 @@ $(CONS_DIR)/regrid.odb: $(IR_REGRID_INPUT) scripts/ir_regrid.tcl flow/pdn_grid.t
 SIGNOFF_OUT ?= build/signoff/rangeley_eia
 
 .PHONY: signoff signoff-checks
+# The release database is signed off while the hold ECO runs on it, and the
+# ECO's database is signed off on its own configuration after that. The
+# project's checks and the hand-off views then take the ECO's database.
+ECO_SIGNOFF_CONFIG ?= signoff/rangeley_eia_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_eco
+
+.PHONY: signoff-release-database signoff-eco
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k -j2 signoff-release-database eco || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
+
+signoff-release-database:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+signoff-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
 
 # Release: the release bars on the database that make signoff left, where an
 # open item fails too
@@ -91,15 +105,15 @@ RELEASE_OUT ?= build/signoff/release
 
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(RELEASE_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(RELEASE_OUT)
 
 signoff-checks:
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) clock-check ODB=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) scan-sim NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) clock-check ODB=$(ECO_DIR)/eco.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) scan-sim NETLIST=$(ECO_DIR)/eco.v || status=1; \
 	$(MAKE) xsim || status=1; \
-	$(MAKE) xsim XSIM_NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/sim_final || status=1; \
+	$(MAKE) xsim XSIM_NETLIST=$(ECO_DIR)/eco.v SIM_DIR=build/sim_final || status=1; \
 	$(MAKE) -j3 views || status=1; \
 	exit $$status
 

@@ -1,0 +1,77 @@
+# Hold ECO on the routed release database
+# The release database is rebuilt by the main flow and left as it is. The ECO
+# finds its endpoints by timing that database, so a rebuild that comes out a
+# little different gets its own list.
+
+ECO_DIR   ?= build/eco
+ECO_START ?= $(BUILD_DIR)/final.odb
+ECO_MODES   = gen4 gen3 shift
+ECO_CORNERS = FF TT SS
+
+# The specification's hold margin, in ps, and what the ECO aims for above it
+# to cover the new wires and the re-routed nets, which it can only estimate
+# before routing.
+export ECO_HOLD_TARGET    = 10
+export ECO_HOLD_ALLOWANCE = 2
+# Endpoints up to this much over the target are listed too
+export ECO_COUNT_BAND     = 5
+# One HB1xp67 adds about 12 ps at FF and 30 at SS on a scan or register input.
+export ECO_DELAY_CELL     = HB1xp67_ASAP7_75t_R
+export ECO_SETUP_ROOM     = 60
+# Fill cells within this many um of a new cell, in its row and the next ones,
+# make way for it.
+export ECO_FILL_WINDOW    = 2
+
+.PHONY: eco eco-count eco-check
+eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v eco-check
+
+eco_files = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/$(1)_$(mode)_$(corner).txt))
+eco_mode   = $(word 1,$(subst _, ,$(1)))
+eco_corner = $(word 2,$(subst _, ,$(1)))
+
+# Parasitics of the release database
+$(ECO_DIR)/start.spef: $(ECO_START) flow/extract.tcl flow/load.tcl
+	@mkdir -p $(ECO_DIR)/logs
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ECO_DIR)/logs/start_extract.log 2>&1
+
+# Endpoints under the target, one session a mode and corner
+$(ECO_DIR)/count_%.txt: $(ECO_DIR)/start.spef $(ECO_START) eco/count.tcl eco/timing.tcl
+	ECO_MODE=$(call eco_mode,$*) ECO_CORNER=$(call eco_corner,$*) ECO_DIR=$(ECO_DIR) ECO_ODB=$(ECO_START) \
+	  ECO_SPEF=$< ECO_OUT=$@ $(OPENROAD) eco/count.tcl > $(ECO_DIR)/logs/count_$*.log 2>&1
+	@grep 'eco count' $(ECO_DIR)/logs/count_$*.log
+
+eco-count: $(call eco_files,count)
+
+# Delay cells, their placement and the routing of the nets they touch
+# Setup room is judged in gen4 at SS, the tightest mode and corner.
+$(ECO_DIR)/eco.odb: $(call eco_files,count) eco/hold.tcl eco/timing.tcl flow/load.tcl
+	ECO_MODE=gen4 ECO_CORNER=SS ECO_DIR=$(ECO_DIR) ECO_ODB=$(ECO_START) ECO_SPEF=$(ECO_DIR)/start.spef \
+	  $(OPENROAD) eco/hold.tcl > $(ECO_DIR)/logs/hold.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/hold.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/logs/hold.log
+
+# Netlist, DEF and GDS of the ECO's database
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v &: $(ECO_DIR)/eco.odb eco/final.tcl
+	ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/final.tcl > $(ECO_DIR)/logs/final.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/final.log; exit 1; }
+
+$(ECO_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(ECO_DIR))
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def $(ECO_DIR)/klayout.lyt
+	rm -f $@
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_DIR)/eco.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1
+	@test -s $@
+
+# Hold and setup after the ECO, on its own extraction
+$(ECO_DIR)/eco.spef: $(ECO_DIR)/eco.odb flow/extract.tcl flow/load.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl > $(ECO_DIR)/logs/eco_extract.log 2>&1
+
+$(ECO_DIR)/after_%.txt: $(ECO_DIR)/eco.spef eco/count.tcl eco/timing.tcl
+	ECO_MODE=$(call eco_mode,$*) ECO_CORNER=$(call eco_corner,$*) ECO_DIR=$(ECO_DIR) ECO_ODB=$(ECO_DIR)/eco.odb \
+	  ECO_SPEF=$< ECO_OUT=$@ $(OPENROAD) eco/count.tcl > $(ECO_DIR)/logs/after_$*.log 2>&1
+
+eco-check: $(call eco_files,after)
+	python3 eco/summary.py --dir $(ECO_DIR) --target $(ECO_HOLD_TARGET) | tee $(ECO_DIR)/summary.txt
