@@ -65,6 +65,20 @@ drivers are then timed once, at the top. The models' checks and clock-tree
 paths are scalar values, and their output delays are tables over load. For sign-off at
 the top, use the netlist with the SPEF of each corner.
 
+``make views-check`` reads the timing models back. It times each mode's and
+corner's model as the only cell of a wrapper, against the block's clocks, port
+budgets, drivers, loads and derates, and compares the worst setup and hold
+slack of each interface with the flat block on the same SPEF, within 3 ps. On
+release 2.0 it fails, and every difference makes the model optimistic
+(runs/views-check-01.rst). write_timing_model leaves the derates out of the
+checks that it measures inside the block, starts every arc from an ideal edge
+at the port, and keeps one delay for each output arc, taken from the latest
+path. Input setup and hold then read 5 to 32 ps better than in the flat
+block, output hold 6 to 71 ps better (most on ahb_hrdata), and the dp_resetn
+bound 94 to 261 ps better. At phy_rx in gen4 at SS the model reads
+57.6 ps of setup where the block has 27.7 ps. The models serve for planning
+the chip, and its timing must use the netlist and SPEF.
+
 The constraint copies source /opt/signoff/sdc.tcl for ``at_mean_arrival``,
 which places the AHB-Lite and scan port delays at the mean clock arrival of
 the block's own registers, so they read only where sign-off is installed. The
@@ -602,8 +616,9 @@ Run route-05, ``make signoff`` of commit e406026 in a clean checkout, gave
 SIGNOFF PASS with 29 checks passed and none failed (frozen, antenna, rebuilt,
 levels and faults not applicable to this block). ``make release`` on the same
 database, which applies the release bars, gave SIGNOFF PASS as well
-(runs/release-2.0.rst). signoff/pending is empty. The project's own checks
-passed on the same database: the floorplan check, scan shift through all 16
+(runs/release-2.0.rst). signoff/pending was then empty, and it now lists
+the read-back of the Liberty views (see `Hand-off views`_). The project's own
+checks of route-05 passed on the same database: the floorplan check, scan shift through all 16
 chains of the final netlist, the four-state reset simulations of the
 synthesized and final netlists, and ``make clock-check`` on sign-off's SPEF
 with these figures.
@@ -684,7 +699,7 @@ on its final database with the SPEF of its sign-off run, and every view in the
 first table was written. Its timing reports agree with sign-off's slack
 figures of the same run (9.4 ps of setup in gen4 at SS, 4.8 ps of hold at FF).
 runs/views-excerpt-route-05.txt holds their summaries; those of route-01 and
-route-02 are kept beside it. The timing models have not been read back at a
-chip level, the abstract has not been placed in a chip floorplan, and flat
-timing of a chip with the block has not been run, since no chip netlist exists
-in this project.
+route-02 are kept beside it. The timing models have been read back only in
+the wrapper of ``make views-check``, not at a chip level, the abstract has not
+been placed in a chip floorplan, and flat timing of a chip with the block has
+not been run, since no chip netlist exists in this project.

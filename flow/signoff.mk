@@ -101,6 +101,7 @@ signoff-checks:
 	$(MAKE) xsim || status=1; \
 	$(MAKE) xsim XSIM_NETLIST=$(BUILD_DIR)/final.v SIM_DIR=build/sim_final || status=1; \
 	$(MAKE) -j3 views || status=1; \
+	$(MAKE) -j3 views-check || status=1; \
 	exit $$status
 
 # Continuous integration

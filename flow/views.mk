@@ -64,7 +64,7 @@ define views_session
 	@VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CHECK=$(5) VIEW_OUTPUT=$@ VIEW_ODB=$(ODB) \
 	VIEW_SPEF=$(if $(3),$(call spef_view,$(3))) VIEW_LIBS="$(if $(3),$(call view_corner_libs,$(3)))" \
 	VIEW_WORK=$(VIEWS_WORK)/$(4) DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp \
-	  $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/logs/$(4).log 2>&1 \
+	VIEW_DRIVERS=$(VIEW_DRIVERS) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/logs/$(4).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_WORK)/logs/$(4).log; rm -f $@; exit 1; }
 endef
 
@@ -116,6 +116,57 @@ $(VIEWS_DIR)/sdc/$(DESIGN_NAME)_%.sdc: $(ODB) $(call spef_view,SS) $(SDC_FILES) 
 $(VIEWS_DIR)/sdc/%: constraints/%
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Read-back of the Liberty views
+# Each mode and corner's view is timed as a cell in a wrapper against the
+# block's boundary constraints, and the flat block in a session of its own on
+# the same SPEF. The wrapper's port delays take their reference arrivals from
+# the flat session, so each view waits for its flat run. Every run times
+# afresh, and the views are only read, never remade here.
+VIEWS_CHECK_DIR       ?= build/views_check
+VIEWS_CHECK_TOLERANCE ?= 3
+VIEWS_CHECK_CASES      = $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+.PHONY: views-check
+.SECONDARY: $(foreach case,$(VIEWS_CHECK_CASES),$(VIEWS_CHECK_DIR)/$(case)/flat.txt)
+views-check: $(foreach case,$(VIEWS_CHECK_CASES),$(VIEWS_CHECK_DIR)/$(case)/view.txt)
+	python3 scripts/views_compare.py --dir $(VIEWS_CHECK_DIR) --tolerance $(VIEWS_CHECK_TOLERANCE) \
+	  --cases $(VIEWS_CHECK_CASES) --views $(VIEWS_DIR)
+
+$(VIEWS_CHECK_DIR)/%/flat.txt: $(ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef) $(SDC_FILES) \
+                               flow/views.tcl flow/views_check.tcl FORCE
+	@mkdir -p $(dir $@)
+	@echo "views-check: flat $* from $(ODB), log $(dir $@)flat.log"
+	@VIEW_KIND=flat VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUTPUT=$@ \
+	VIEW_ODB=$(ODB) VIEW_SPEF=$(VIEWS_SPEF_DIR)/$(word 2,$(subst _, ,$*)).spef VIEW_ARRIVALS=$(dir $@)arrivals.txt \
+	VIEW_LIBS="$(call view_corner_libs,$(word 2,$(subst _, ,$*)))" VIEW_WORK=$(dir $@)work DESIGN_NAME=$(DESIGN_NAME) \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp \
+	  $(VIEWS_OPENROAD) flow/views.tcl > $(dir $@)flat.log 2>&1 \
+	  || { tail -n 20 $(dir $@)flat.log; rm -f $@; exit 1; }
+
+$(VIEWS_CHECK_DIR)/%/view.txt: $(VIEWS_CHECK_DIR)/%/flat.txt flow/views_check.tcl
+	@echo "views-check: view $* from $(VIEWS_DIR), log $(dir $@)view.log"
+	@VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUTPUT=$@ \
+	VIEW_LIBERTY=$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$*.lib VIEW_SDC=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc \
+	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEW_ARRIVALS=$(dir $@)arrivals.txt \
+	VIEW_LIBS="$(call view_corner_libs,$(word 2,$(subst _, ,$*)))" \
+	VIEW_WORK=$(dir $@)work DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp \
+	  $(VIEWS_OPENROAD) flow/views_check.tcl > $(dir $@)view.log 2>&1 \
+	  || { tail -n 20 $(dir $@)view.log; rm -f $@; exit 1; }
+
+# A gen4 view at FF written with the input drivers kept, which counts each
+# driver twice at the next level, beside copies of the abstract and the SDC.
+# views-check must fail on it:
+#   make views-bad
+#   make views-check VIEWS_DIR=build/views_bad VIEWS_CHECK_DIR=build/views_check_bad LIBERTY_MODES=gen4 VIEW_CORNERS=FF
+VIEWS_BAD_DIR ?= build/views_bad
+
+.PHONY: views-bad
+views-bad:
+	mkdir -p $(VIEWS_BAD_DIR)/sdc
+	cp $(LEF_VIEW) $(VIEWS_BAD_DIR)/
+	cp $(VIEWS_DIR)/sdc/$(DESIGN_NAME)_gen4.sdc $(VIEWS_BAD_DIR)/sdc/
+	$(MAKE) $(VIEWS_BAD_DIR)/lib/$(DESIGN_NAME)_gen4_FF.lib VIEWS_DIR=$(VIEWS_BAD_DIR) VIEW_CORNERS=FF VIEW_DRIVERS=keep
 
 # Clock tree of clk_dp in every mode and corner, on the SPEF of each corner in
 # SPEF_DIR (CORNER.spef) when it is given, else on placement estimates

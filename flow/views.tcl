@@ -108,15 +108,19 @@ switch $kind {
         # from that port, the clock ports' too, and the next level would then
         # read hold that much better than it is. The model is therefore written
         # from copies of the SDC without set_driving_cell, and the chip's own
-        # drivers are timed at the top.
+        # drivers are timed at the top. VIEW_DRIVERS=keep writes a view with
+        # them, which make views-check must fail.
+        set drivers [expr {[info exists ::env(VIEW_DRIVERS)] && $::env(VIEW_DRIVERS) eq "keep"}]
         set copies $::env(VIEW_WORK)/sdc
         file mkdir $copies
         foreach name [list $mode.sdc common.tcl] {
             set file [open constraints/$name r]
             set text [read $file]
             close $file
-            regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
-            if {[string match *set_driving_cell* $text]} {
+            if {!$drivers} {
+                regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+            }
+            if {!$drivers && [string match *set_driving_cell* $text]} {
                 error "constraints/$name sets a driving cell in a way that the views cannot leave out"
             }
             set file [open $copies/$name w]
@@ -139,7 +143,7 @@ switch $kind {
         }
 
         write_timing_model -library_name ${design}_${mode}_${corner} -cell_name $design $output
-        stamp $output "/* Written by write_timing_model in flow/views.tcl from [file tail $source_odb], mode $mode, corner $corner, without input drivers, parasitics from [file tail $::env(VIEW_SPEF)] */"
+        stamp $output "/* Written by write_timing_model in flow/views.tcl from [file tail $source_odb], mode $mode, corner $corner, [expr {$drivers ? "with" : "without"}] input drivers, parasitics from [file tail $::env(VIEW_SPEF)] */"
     }
 
     timing {
@@ -200,6 +204,11 @@ switch $kind {
         load_design $mode constraints/$mode.sdc
         write_sdc -no_timestamp $output
         stamp $output "# Written by write_sdc in flow/views.tcl from constraints/$mode.sdc on [file tail $source_odb] and [file tail $::env(VIEW_SPEF)], with the port delays' reference pins resolved, times in ps and loads in fF"
+    }
+
+    flat {
+        load_design $::env(VIEW_MODE) constraints/$::env(VIEW_MODE).sdc
+        source flow/views_check.tcl
     }
 
     default {

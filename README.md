@@ -38,7 +38,9 @@ route-05 by a `--record` run on the same database, which also passed. The projec
 passed on the same database: the floorplan check, the clock check on
 sign-off's SPEF, scan shift through all 16 chains and the four-state
 simulations of both netlists (runs/route-05.rst, runs/route-05-excerpt.txt).
-signoff/pending is empty.
+signoff/pending was empty then. It now lists `views-check`, the read-back of
+the Liberty views added after route-05, which fails on them
+(runs/views-check-01.rst).
 
 The figures below come from route-05, at commit e406026.
 
@@ -135,6 +137,12 @@ Open, or known and left as it is:
   argued, not proved, so no test was added (runs/mutants-01.rst).
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
+- The Liberty views are optimistic at every interface against the flat
+  block: phy_rx setup in gen4 at SS reads 57.6 ps in the view and 27.7 ps
+  flat, and output hold up to 71 ps better. write_timing_model leaves out the
+  derates, the drivers' slew and the shortest output paths. `make
+  views-check` fails on them and stands in signoff/pending, and the chip must
+  time the netlist and SPEF (runs/views-check-01.rst).
 
 ## Tools
 
@@ -160,8 +168,9 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make final` | clock tree, routing, ECO, the final database, netlist, DEF and GDS |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks |
 | `make release` | `signoff run --release` on the database that `make signoff` left: the release bars, where an open item fails too |
-| `make signoff-checks` | floorplan check, clock check, scan shift and four-state simulations, hand-off views |
+| `make signoff-checks` | floorplan check, clock check, scan shift and four-state simulations, hand-off views and their read-back |
 | `make views` | LEF, Liberty per mode and corner, netlist, SPEF, SDCs, pin order and timing reports in build/views |
+| `make views-check` | each Liberty view timed as a cell against the flat block, interface by interface; `make views-bad` writes a view that it must fail |
 | `make clock-check` | clk_dp skew, insertion, PHY register match and SLVT share in every mode and corner |
 | `make scan-sim`, `make xsim` | scan shift and four-state reset simulations; `make sim-bad-inputs` shows that both fail on broken netlists |
 | `make ir-estimate` | static IR drop of the placed design, and the chip grid's feed points |
