@@ -115,6 +115,7 @@ signoff-checks:
 	$(MAKE) xsim || status=1; \
 	$(MAKE) xsim XSIM_NETLIST=$(ECO_DIR)/eco.v SIM_DIR=build/sim_final || status=1; \
 	$(MAKE) -j3 views || status=1; \
+	$(MAKE) -j3 views-check || status=1; \
 	exit $$status
 
 # Continuous integration
