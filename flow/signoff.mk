@@ -135,6 +135,7 @@ ci-early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(CI_DIR)/early
 
 ci: ci-model
+	signoff validate $(ECO_SIGNOFF_CONFIG)
 	$(MAKE) -j2 ci-bench ci-flow-early
 
 .PHONY: ci-flow-early
