@@ -956,6 +956,20 @@ Uncertainty is 3% of each period for setup and 8 ps for hold. OCV is 5% early
 and late on cells and nets, and 10% on the SRAMs, which have only a typical
 view.
 
+Hold margin
+~~~~~~~~~~~
+
+Every hold check in gen4, gen3 and shift must keep at least 10 ps of slack at
+FF, TT and SS on sign-off's extraction, on top of the 8 ps hold uncertainty.
+Flat timing of a chip on this kit has read hold inside a block 4 to 6 ps worse
+than the block timed alone, so 6 ps of the margin is kept for the chip. The
+other 4 ps cover the spread between rebuilds of the layout, which repeat
+closely but not to the bit, and the difference between the ECO's estimate of
+its new wires and sign-off's extraction. The margin is a goal of the ECO's
+sign-off configuration (signoff/rangeley_eia_eco.toml). The main flow repairs
+hold to a few ps, and the hold ECO on the routed release database (eco/) adds
+delay cells where the margin is short.
+
 Timing exceptions within one clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,7 +23,7 @@ export ECO_SETUP_ROOM     = 60
 export ECO_FILL_WINDOW    = 2
 
 .PHONY: eco eco-count eco-check
-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v eco-check
+eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v $(ECO_DIR)/eco_map.png eco-check
 
 eco_files = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/$(1)_$(mode)_$(corner).txt))
 eco_mode   = $(word 1,$(subst _, ,$(1)))
@@ -75,3 +75,9 @@ $(ECO_DIR)/after_%.txt: $(ECO_DIR)/eco.spef eco/count.tcl eco/timing.tcl
 
 eco-check: $(call eco_files,after)
 	python3 eco/summary.py --dir $(ECO_DIR) --target $(ECO_HOLD_TARGET) | tee $(ECO_DIR)/summary.txt
+
+# Picture of the ECO's layout, with the delay cells marked
+$(ECO_DIR)/eco_map.png: $(ECO_DIR)/eco.def flow/layout_map.py
+	rm -f $@
+	LAYOUT_MAP_DEF=$< LAYOUT_MAP_PNG=$@ klayout -b -r flow/layout_map.py > $(ECO_DIR)/logs/map.log 2>&1
+	@test -s $@

@@ -78,9 +78,10 @@ $(CONS_DIR)/regrid.odb: $(IR_REGRID_INPUT) scripts/ir_regrid.tcl flow/pdn_grid.t
 SIGNOFF_OUT ?= build/signoff/rangeley_eia
 
 .PHONY: signoff signoff-checks
-# The release database is signed off while the hold ECO runs on it, and the
-# ECO's database is signed off on its own configuration after that. The
-# project's checks and the hand-off views then take the ECO's database.
+# The hold ECO runs on the release database, and then each database is signed
+# off on its own configuration. They run one after another, since the ECO's
+# detailed routing alone takes 35 GB. The project's checks and the hand-off
+# views then take the ECO's database.
 ECO_SIGNOFF_CONFIG ?= signoff/rangeley_eia_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_eco
 
@@ -88,7 +89,8 @@ ECO_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_eco
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	$(MAKE) -k -j2 signoff-release-database eco || status=1; \
+	$(MAKE) -j3 eco || status=1; \
+	$(MAKE) signoff-release-database || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status

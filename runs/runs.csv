@@ -48,3 +48,4 @@ route-04,2026-12-25,04c17e1,final database from route-02's placement; full signo
 route-05,2026-12-25,e406026,make signoff from a clean clone without a resume; signoff run (SIGNOFF PASS) and project checks pass,9.4,0.0,4.8,0,0,21666,61
 mutants-01,2026-12-25,e406026,signoff --only bench coverage mutants; survivors 100 and 106 run in lockstep and proved at the injector under input assumptions,-,-,-,-,-,-,-
 record-05,2026-12-26,e406026,signoff --record on route-05 database (SIGNOFF PASS); runs/signoff.csv renewed,9.4,0.0,4.8,0,0,21666,61
+hold-eco-01,2026-12-26,47b06f7,hold ECO trial on route-05 database: 145 delay cells and incremental routing; signoff on the ECO configuration passed all but frozen (unused exceptions) and record (no rows),9.9,0.0,11.0,0,0,21674,61
