@@ -49,3 +49,4 @@ route-05,2026-12-25,e406026,make signoff from a clean clone without a resume; si
 mutants-01,2026-12-25,e406026,signoff --only bench coverage mutants; survivors 100 and 106 run in lockstep and proved at the injector under input assumptions,-,-,-,-,-,-,-
 record-05,2026-12-26,e406026,signoff --record on route-05 database (SIGNOFF PASS); runs/signoff.csv renewed,9.4,0.0,4.8,0,0,21666,61
 hold-eco-01,2026-12-26,47b06f7,hold ECO trial on route-05 database: 145 delay cells and incremental routing; signoff on the ECO configuration passed all but frozen (unused exceptions) and record (no rows),9.9,0.0,11.0,0,0,21674,61
+record-eco-01,2026-12-26,d4f66b5,signoff --record on the ECO configuration over the hold-eco-01 database (SIGNOFF PASS); rows for rangeley_eia_eco added to runs/signoff.csv,9.9,0.0,11.0,0,0,21674,61

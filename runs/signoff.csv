@@ -14,3 +14,18 @@ rangeley_eia,setup_slack_ns,0.009406
 rangeley_eia,synth_cells,87277
 rangeley_eia,timed_endpoints,98808
 rangeley_eia,wire_length_um,516950
+rangeley_eia_eco,bench_lane_gbps,49.494
+rangeley_eia_eco,bench_latency_cycles,11
+rangeley_eia_eco,cell_area_um2,14154.5
+rangeley_eia_eco,core_area_um2,35411.9
+rangeley_eia_eco,die_area_um2,37100.9
+rangeley_eia_eco,excepted_endpoints,596
+rangeley_eia_eco,exceptions,44
+rangeley_eia_eco,hold_slack_ns,0.010953
+rangeley_eia_eco,max_delays_ns,2.48889
+rangeley_eia_eco,period_ns,0.888889
+rangeley_eia_eco,power_mw,160.847
+rangeley_eia_eco,setup_slack_ns,0.009865
+rangeley_eia_eco,synth_cells,87277
+rangeley_eia_eco,timed_endpoints,98808
+rangeley_eia_eco,wire_length_um,517242
