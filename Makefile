@@ -4,6 +4,7 @@ include flow/config.mk
 -include flow/signoff.mk
 -include flow/views.mk
 -include flow/sim.mk
+include tests/mutants/mutants.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
