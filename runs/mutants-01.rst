@@ -71,3 +71,7 @@ What was run
 The proof and lockstep set-ups were built for this analysis in a scratch
 build folder and are not part of the repository, so ``make`` does not rerun
 them. The two survivors stay as the mutants check lists them.
+
+Both set-ups have since been committed in tests/mutants/, with shallower
+proofs, and are rerun by ``make mutant-proofs`` and ``make mutant-lockstep``
+(runs/mutants-02.rst).

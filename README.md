@@ -130,9 +130,13 @@ Open, or known and left as it is:
   a long path whose wires change with every detailed route.
 - Two control mutants of sign-off's default draw survive (18 of 20 caught,
   the bar is 14). Both sit in the injector's build of the next codeword's
-  head. They changed no port in lockstep runs of the whole bench, and a
-  k-induction proof shows they cannot under three input assumptions that are
-  argued, not proved, so no test was added (runs/mutants-01.rst).
+  head, which the specification does not describe, so the bench has no check
+  that could catch them. They changed no port in lockstep runs of the whole
+  bench, and a k-induction proof at the injector shows they cannot under
+  three assumptions on the injector's inputs. The spacing and lock
+  assumptions held in every cycle of those runs but are argued from the
+  aligner, not proved (runs/mutants-01.rst, runs/mutants-02.rst). `make
+  mutant-proofs` and `make mutant-lockstep` rerun both.
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
 
@@ -165,6 +169,7 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make clock-check` | clk_dp skew, insertion, PHY register match and SLVT share in every mode and corner |
 | `make scan-sim`, `make xsim` | scan shift and four-state reset simulations; `make sim-bad-inputs` shows that both fail on broken netlists |
 | `make ir-estimate` | static IR drop of the placed design, and the chip grid's feed points |
+| `make mutant-proofs`, `make mutant-lockstep` | proofs and lockstep bench runs of the two surviving mutants (tests/mutants); `make mutant-bad-inputs` shows that both fail on a mutant that the bench catches and on proofs without an assumption |
 
 `build/` holds every result and is never committed. The whole of `make
 signoff` took 2 hours 8 minutes in route-05 at 4 threads (8 for detailed
