@@ -155,6 +155,31 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
+
+# Detailed routing
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the ECO did not touch and away from the new cells. The wires
+# of that pin's net are then destroyed as well and the routing runs again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $eco/route_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  set log $eco/logs/route_$attempt.log
+  if {![catch {tee -file $log {detailed_route -output_drc $eco/route_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  set file [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed routing stopped in attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: no access point on $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 write_db $eco/eco.odb
