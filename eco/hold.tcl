@@ -163,7 +163,7 @@ global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
   set log $eco/logs/route_$attempt.log
-  if {![catch {tee -file $log {detailed_route -output_drc $eco/route_drc.rpt -verbose 1}} message]} {
+  if {![catch {tee -file $log [list detailed_route -output_drc $eco/route_drc.rpt -verbose 1]} message]} {
     break
   }
   set file [open $log]
