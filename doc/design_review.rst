@@ -6,7 +6,8 @@ plan alone. Each finding below came with a failing case, and the plan was
 changed as its fix says. A second review of the plan added the cases
 R-1 to R-5. The clocking plan with the clock mux at the sinks' centroid
 (specification, "Clock tree" and "Clock budgets") was reviewed from the
-requirements and that plan alone, which added C-1 to C-11. A row's test is a bench run (``+test=NAME``), a flow run or one of
+requirements and that plan alone, which added C-1 to C-11. H-1 was added
+when the block's hold margin was set after release 2.0. A row's test is a bench run (``+test=NAME``), a flow run or one of
 the project's scripts. Findings that only a routed layout can show are open
 until that run exists.
 
@@ -258,3 +259,15 @@ until that run exists.
      - Sign-off reads every clock pin's slew at TT against 60 ps.
      - signoff clocks (slew at TT): route-02 worst 40.9 ps, route-05
        worst 43.2 ps, passed
+   * - H-1
+     - Release 2.0 met hold at FF by 4.8 ps, and flat timing of a chip on this
+       kit has read hold inside a block 4 to 6 ps worse than the block alone,
+       so the block's own hold could fail at the chip.
+     - serious
+     - The specification keeps 10 ps of hold margin in every mode and corner
+       (its "Hold margin"). The hold ECO on the routed release database
+       (eco/) adds a delay cell on every endpoint under 12 ps.
+     - the ECO's sign-off goal hold_slack_ns of at least 10 ps
+       (signoff/rangeley_eia_eco.toml): route-06, +10.7 ps at FF
+       in every mode after 146 delay cells, against +5.4 ps on the rebuilt
+       release database (runs/route-06.rst)

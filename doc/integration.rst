@@ -11,15 +11,21 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is release 2.0, the layout of run route-05: a ``make signoff`` of commit
-e406026 in a clean checkout that ran from synthesis to sign-off without a
-stop, and every figure here comes from it. Its verdict was SIGNOFF PASS in
-gen4, gen3 and shift (see `Sign-off`_).
+chip is release 2.1, the database of the hold ECO in run route-06. That run is
+a ``make signoff`` of commit 215e791 in a clean checkout, with the ECO's
+script taken from commit 9fc2e5c after it had stopped twice (see
+`Hold margin and the ECO`_). It rebuilt release 2.0's database, which gave
+SIGNOFF PASS, and added 146 delay cells to it, and the ECO's database gave
+SIGNOFF PASS in gen4, gen3 and shift on its own configuration (see
+`Sign-off`_). Release 2.1 keeps release 2.0's outline, LEF, pins and pin
+order, clock tree and the placement of every cell, so a chip floorplan made
+for release 2.0 takes it unchanged.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into build/views.
+``make views`` writes every view from the hold ECO's database
+(build/eco/eco.odb, see `Hold margin and the ECO`_) into build/views.
 Each Liberty view and each timing report is written in an OpenROAD session of
 its own, with one corner loaded, on sign-off's own SPEF of that corner.
 
@@ -31,7 +37,7 @@ its own, with one corner loaded, on sign-off's own SPEF of that corner.
      - Written by
    * - layout
      - rangeley_eia.gds
-     - the flow's GDS stream of final.def
+     - the flow's GDS stream of the ECO's eco.def
    * - abstract
      - rangeley_eia.lef
      - write_abstract_lef
@@ -69,8 +75,9 @@ the top, use the netlist with the SPEF of each corner.
 corner's model as the only cell of a wrapper, against the block's clocks, port
 budgets, drivers, loads and derates, and compares the worst setup and hold
 slack of each interface with the flat block on the same SPEF, within 3 ps. On
-release 2.0 it fails, and every difference makes the model optimistic
-(runs/views-check-01.rst). write_timing_model leaves the derates out of the
+release 2.0 and on release 2.1 it fails with 107 differences, and every
+difference makes the model optimistic (runs/views-check-01.rst,
+runs/route-06.rst). write_timing_model leaves the derates out of the
 checks that it measures inside the block, starts every arc from an ideal edge
 at the port, and keeps one delay for each output arc, taken from the latest
 path. Input setup and hold then read 5 to 32 ps better than in the flat
@@ -387,29 +394,29 @@ SS and every figure of the shift mode.
      - gen3 hold FF
      - Run
    * - phy_rx inputs
-     - 27.7
-     - 59.6
-     - 258.4
-     - 58.0
-     - route-05
+     - 27.9
+     - 58.7
+     - 258.6
+     - 57.0
+     - route-06
    * - phy_tx outputs
-     - 58.5
+     - 59.0
      - 42.9
-     - 283.3
-     - 44.5
-     - route-05
+     - 283.8
+     - 44.6
+     - route-06
    * - AHB-Lite inputs
-     - 1,901.5
-     - 22.4
-     - 1,901.5
-     - 22.4
-     - route-05
+     - 1,899.2
+     - 22.3
+     - 1,899.2
+     - 22.3
+     - route-06
    * - AHB-Lite outputs, trig_out
-     - 1,212.4
-     - 52.3
-     - 1,212.4
-     - 52.3
-     - route-05
+     - 1,218.2
+     - 52.0
+     - 1,218.2
+     - 52.0
+     - route-06
 
 All figures are in ps. Paths from the capture banks to ahb_hrdata rest on the
 SRAMs' typical view (see `SRAM views`_).
@@ -609,19 +616,40 @@ IR drop. The functional models of both macros are the project's own
 The macros' clock pins face the clock trunk, and their write clocks hang on
 leaves of the register tree.
 
+Hold margin and the ECO
+-----------------------
+
+The block keeps at least 10 ps of hold slack in every mode and corner on
+sign-off's extraction, on top of the 8 ps hold uncertainty (specification,
+"Hold margin"). That covers the 4 to 6 ps by which flat timing of a chip on
+this kit has read hold inside a block worse than the block alone, so the chip
+need not check hold inside the block again. It still times every path across
+the block's pins.
+
+The margin comes from a hold ECO on the routed release database (eco/, run
+by ``make eco`` and by ``make signoff`` after the main flow). The ECO times
+the database in each mode and corner, adds one HB1xp67 delay cell on the
+input pin of every endpoint under 12 ps, places the cells where nearby fill
+makes way, with every other cell locked, and routes only the nets that it
+touched. Its own sign-off configuration, signoff/rangeley_eia_eco.toml,
+checks that logic, pins, pin order, outline, clock tree and placement are as
+in the release database, and holds hold_slack_ns to at least 10 ps. In
+route-06 the ECO added 146 cells, removed, moved or resized none, and
+rerouted 307 nets.
+
 Sign-off
 --------
 
-Run route-05, ``make signoff`` of commit e406026 in a clean checkout, gave
-SIGNOFF PASS with 29 checks passed and none failed (frozen, antenna, rebuilt,
-levels and faults not applicable to this block). ``make release`` on the same
-database, which applies the release bars, gave SIGNOFF PASS as well
-(runs/release-2.0.rst). signoff/pending was then empty, and it now lists
-the read-back of the Liberty views (see `Hand-off views`_). The project's own
-checks of route-05 passed on the same database: the floorplan check, scan shift through all 16
-chains of the final netlist, the four-state reset simulations of the
-synthesized and final netlists, and ``make clock-check`` on sign-off's SPEF
-with these figures.
+Run route-06 signed off both databases on the same machine. Release 2.0's
+database, rebuilt by the main flow, gave SIGNOFF PASS with 29 checks passed
+on signoff/rangeley_eia.toml. The ECO's database gave SIGNOFF PASS with 30 checks passed on
+signoff/rangeley_eia_eco.toml, frozen and the hold goal included, and
+``make release`` on it applied the release bars and gave SIGNOFF PASS with 30 checks passed
+(runs/release-2.1.rst). The project's own checks on the ECO's database:
+the floorplan check, the clock check with the figures below, scan shift
+through all 16 chains of the ECO's netlist and the four-state reset
+simulations of the synthesized and ECO netlists passed. The read-back of the
+Liberty views failed, as described under `Hand-off views`_.
 
 .. list-table::
    :header-rows: 1
@@ -631,24 +659,24 @@ with these figures.
      - Limit
      - Run
    * - clk_dp insertion at SS, latest register
-     - 320.4 ps (gen4), 323.3 ps (gen3), 325.5 ps (shift)
+     - 320.5 ps (gen4), 323.5 ps (gen3), 326.2 ps (shift)
      - under 350 ps
-     - route-05
+     - route-06
    * - clk_dp skew
-     - 59.9 ps at SS, 54.0 ps at TT, 53.1 ps at FF
+     - 60.2 ps at SS, 54.3 ps at TT, 53.4 ps at FF
      - 80 ps
-     - route-05
+     - route-06
    * - PHY port registers, gen4 against gen3, mean late arrival at SS
-     - 275.9 against 278.8 ps
+     - 275.7 against 278.7 ps
      - within 20 ps
-     - route-05
+     - route-06
    * - SLVT cells
-     - 15.2% (14,989 of 98,553)
+     - 15.2% (14,989 of 98,699)
      - at most 32%
-     - route-05
+     - route-06
 
 The margins of the layout that goes to the chip, from sign-off's slack and
-electrical checks of route-05:
+electrical checks of the ECO's database in route-06:
 
 .. list-table::
    :header-rows: 1
@@ -657,49 +685,39 @@ electrical checks of route-05:
      - Value
      - Run
    * - setup at SS, gen4 / gen3 / shift
-     - +9.4 / +258.4 / +563.6 ps
-     - route-05
+     - +10.8 / +258.6 / +561.6 ps
+     - route-06
    * - hold in gen4 and gen3, FF / TT / SS
-     - +4.8 / +11.9 / +27.3 ps
-     - route-05
+     - +10.7 / +20.1 / +31.3 ps
+     - route-06
    * - hold in shift, FF / TT / SS
-     - +4.8 / +10.7 / +13.3 ps
-     - route-05
-   * - output hold in shift, FF
-     - +28.9 ps
-     - route-05
+     - +10.7 / +14.2 / +15.3 ps
+     - route-06
    * - signal slew at SS
-     - 0 pins over 320 ps, worst 314.9 ps
-     - route-05
+     - 0 pins over 320 ps, worst 314.1 ps
+     - route-06
    * - clock pin slew at TT
      - 43.2 ps, against 60 ps
-     - route-05
+     - route-06
 
 The worst setup path at SS in gen4 is inside the block, from the shared access
-logic's address register to a lane's response data. At the PHY ports the
-least setup margin is 27.7 ps at the phy_rx inputs and 58.5 ps at the phy_tx
-outputs. The worst hold at FF, +4.8 ps, is a scan path inside lane 0's
-capture write. This margin comes on top of the 8 ps hold uncertainty, but
-the sign-off command's notes on this kit (``signoff help closing``) report
-flat timing of a chip that read hold inside a block 4 to 6 ps worse than the
-block timed alone. The chip's flat timing with the
-block's netlist and SPEF must therefore check hold inside the block at FF,
-since the block's own figure does not cover that difference.
+logic's address register to a lane's response data. Figures elsewhere in
+these notes that name route-05 come from release 2.0's layout. The ECO keeps
+that layout's pins, clock tree and placement, so they were not measured
+again.
 
-Release 1.0, the layout of run route-02, was not signed off (output hold in
-shift on ahb_hrdata, one hold path in shift and two pins over the slew limit;
-runs/release-1.0.rst). Release 2.0 replaces it, and nothing of release 1.0
-should be used.
+Release 2.0 and release 1.0 are replaced by release 2.1, and neither should
+be used.
 
 What was run
 ~~~~~~~~~~~~
 
-``make views`` (flow/views.tcl of commit e406026) ran at the end of route-05
-on its final database with the SPEF of its sign-off run, and every view in the
-first table was written. Its timing reports agree with sign-off's slack
-figures of the same run (9.4 ps of setup in gen4 at SS, 4.8 ps of hold at FF).
-runs/views-excerpt-route-05.txt holds their summaries; those of route-01 and
-route-02 are kept beside it. The timing models have been read back only in
-the wrapper of ``make views-check``, not at a chip level, the abstract has not
+``make views`` ran at the end of route-06 on the ECO's database with the SPEF
+of its sign-off, and every view in the first table was written. Its timing reports agree with
+sign-off's slack figures (10.8 ps of setup in gen4 at SS, 10.7 ps of hold at
+FF). runs/views-excerpt-route-06.txt holds
+the timing reports' summaries, and those of route-01, route-02 and route-05
+are kept beside it. The timing models have been read back only in the
+wrapper of ``make views-check``, not at a chip level, the abstract has not
 been placed in a chip floorplan, and flat timing of a chip with the block has
 not been run, since no chip netlist exists in this project.

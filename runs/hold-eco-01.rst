@@ -97,7 +97,7 @@ eco/hold.tcl puts an HB1xp67_ASAP7_75t_R on the endpoint's own pin with
 insert_buffer, removes the fill cells within 2 um along the row and one row
 above and below each new cell (2,214 of them), locks every other cell,
 legalizes the new ones with detailed_placement and fills the holes again
-under the prefix FILLER_ECO_. All 145 cells were placed with no failure, 109 within
+under the prefix ``FILLER_ECO_``. All 145 cells were placed with no failure, 109 within
 1 um of their endpoint. The two farthest (19.1 and 16.1 um) feed wdata_in
 pins of a capture bank, whose pins lie inside the macro's halo.
 

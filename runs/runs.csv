@@ -50,3 +50,6 @@ mutants-01,2026-12-25,e406026,signoff --only bench coverage mutants; survivors 1
 record-05,2026-12-26,e406026,signoff --record on route-05 database (SIGNOFF PASS); runs/signoff.csv renewed,9.4,0.0,4.8,0,0,21666,61
 hold-eco-01,2026-12-26,47b06f7,hold ECO trial on route-05 database: 145 delay cells and incremental routing; signoff on the ECO configuration passed all but frozen (unused exceptions) and record (no rows),9.9,0.0,11.0,0,0,21674,61
 record-eco-01,2026-12-26,d4f66b5,signoff --record on the ECO configuration over the hold-eco-01 database (SIGNOFF PASS); rows for rangeley_eia_eco added to runs/signoff.csv,9.9,0.0,11.0,0,0,21674,61
+route-06,2026-12-26,215e791,make signoff from a clean clone: release 2.0 database rebuilt and signed off (SIGNOFF PASS),11.5,0.0,5.4,0,0,21666,61
+route-06-eco,2026-12-26,9fc2e5c,hold ECO on the route-06 release database after two stops of its script: 146 delay cells and 307 nets rerouted; views-check fails,10.8,0.0,10.7,0,0,21674,61
+release-2.1,2026-12-26,9fc2e5c,signoff --release on the ECO configuration over route-06's ECO database (SIGNOFF PASS),10.8,0.0,10.7,0,0,21674,61

@@ -8,14 +8,15 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of route-05: cells coloured by lane and shared logic, macros, pins and the top clock levels](runs/route-05-map.png)
+![Routed block of route-06 after the hold ECO: cells coloured by lane and shared logic, the ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-06-map.png)
 
-The picture is drawn from route-05's final.def by flow/layout_map.py. Each
-lane's cells have their own colour, the capture banks (B0 to B3) and pattern
-tables stand in the macro band above the lanes, the PHY pins run along the
-south edge and AHB-Lite, reset and scan along the north edge, and the black
-lines are clk_dp from the clock mux at the die's centre down to the third
-buffer level. A picture with every routed layer is runs/route-05.png.
+The picture is drawn from the hold ECO's eco.def of route-06 by
+flow/layout_map.py. Each lane's cells have their own colour, the ECO's delay
+cells are the magenta squares (drawn larger than they are), the capture banks
+(B0 to B3) and pattern tables stand in the macro band above the lanes, the PHY
+pins run along the south edge and AHB-Lite, reset and scan along the north
+edge, and the black lines are clk_dp from the clock mux at the die's centre
+down to the third buffer level.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -25,109 +26,125 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Sign-off of record: route-05 (SIGNOFF PASS)
+### Sign-off of record: route-06 (SIGNOFF PASS for the release database and its ECO)
 
-Run route-05 is `make signoff` in a clean clone of commit e406026, with an
-empty build folder and no stage resumed. It took 2 hours 8 minutes from
-synthesis to the end of the project's checks. `signoff run
-signoff/rangeley_eia.toml` gave **SIGNOFF PASS** in gen4, gen3 and shift: 29
-checks passed, none failed, and frozen, antenna, rebuilt, levels and faults
-are not applicable to this block. The record check compared it against
-route-04's figures and passed, and runs/signoff.csv was then renewed from
-route-05 by a `--record` run on the same database, which also passed. The project's own checks
-passed on the same database: the floorplan check, the clock check on
+Run route-06 is `make signoff` in a clean clone of commit 215e791, with an
+empty build folder. It rebuilt release 2.0's database, and `signoff run
+signoff/rangeley_eia.toml` on it gave **SIGNOFF PASS** (29 checks passed, hold
+at FF +5.4 ps). The hold ECO (eco/) then stopped twice on faults of its own
+script, and eco/hold.tcl was replaced in the clone by that of commit 9fc2e5c,
+the only file that differs. The ECO then ran to its end on the same release
+database, without any earlier stage run again. It added 146 delay cells, and
+on its database `make release` (`signoff run signoff/rangeley_eia_eco.toml
+--release`) gave **SIGNOFF PASS** under the release bars (30 checks passed,
+frozen and the hold goal among them, hold at FF +10.7 ps), and the plain
+`signoff run` of the same configuration gave **SIGNOFF PASS** (30 checks passed). The project's own
+checks on the ECO's database: the floorplan check, the clock check on
 sign-off's SPEF, scan shift through all 16 chains and the four-state
-simulations of both netlists (runs/route-05.rst, runs/route-05-excerpt.txt).
-signoff/pending was empty then. It now lists `views-check`, the read-back of
-the Liberty views added after route-05, which fails on them
-(runs/views-check-01.rst).
+simulations of the synthesized and ECO netlists passed, and every view was
+written. The read-back of the Liberty views (`make views-check`) failed with
+107 differences beyond 3 ps, all optimistic, as on release 2.0's views
+(runs/route-06.rst, runs/route-06-excerpt.txt).
 
-The figures below come from route-05, at commit e406026.
+The figures below come from route-06, on the ECO's database unless the row
+says otherwise, at commit 9fc2e5c.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-05 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-05 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | route-05 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-05 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-05 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-05 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 final | route-05 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-05 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-05 |
-| Setup at SS, all modes | no negative slack | +9.4 ps (gen4), +258.4 ps (gen3), +563.6 ps (shift) | route-05 slack |
-| Hold, gen4 and gen3 | no negative slack | +4.8 ps at FF, +11.9 ps at TT, +27.3 ps at SS | route-05 slack |
-| Hold in shift | no negative slack | +4.8 ps at FF, +10.7 ps at TT, +13.3 ps at SS; output hold +28.9 ps at FF | route-05 slack |
-| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.9 ps | route-05 electrical |
-| Port buffers | every port | all ports | route-05 electrical |
-| clk_dp insertion at SS | under 350 ps | 320.4 ps (gen4), 323.3 ps (gen3), 325.5 ps (shift) | make clock-check on route-05 |
-| clk_dp skew | 80 ps | 59.9 ps at SS, 54.0 ps at TT, 53.1 ps at FF | make clock-check on route-05 |
-| gen4 against gen3 at PHY registers | within 20 ps | 2.9 ps at SS | make clock-check on route-05 |
-| SLVT share | at most 32% | 15.2% | make clock-check on route-05 |
-| Clock pin slew at TT | at most 60 ps | 43.2 ps | route-05 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.7 ps (gen4), 29.0 ps (shift, bound 500 ps) | route-05 clocks |
-| Static IR drop | 3% per rail | VDD 2.79%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-05 ir |
-| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-05 rtl |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on five draws of 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | route-05, release-2.0 |
-| Scan shift through every chain | all chains | 16 of 16 on the final netlist | make scan-sim on route-05 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and final netlists | make xsim on route-05 |
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-06 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-06 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | route-06 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-06 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-06 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-06 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 in the release database, 98,699 after the ECO | route-06 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-06 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-06 |
+| Setup at SS, all modes | no negative slack | +10.8 ps (gen4), +258.6 ps (gen3), +561.6 ps (shift); release database +11.5, +258.9, +562.5 ps | route-06 slack |
+| Hold margin, every mode and corner | at least 10 ps | +10.7 ps (at FF); release database +5.4 ps | route-06 ECO goals |
+| Hold, gen4 and gen3 | no negative slack | +10.7 ps at FF, +20.1 ps at TT, +31.3 ps at SS | route-06 slack |
+| Hold in shift | no negative slack | +10.7 ps at FF, +14.2 ps at TT, +15.3 ps at SS; output hold +29.1 ps at FF | route-06 slack, views |
+| ECO against the release database | logic, pins, pin order, outline, clock tree and placement unchanged | 146 cells added, none removed, resized or moved; 307 nets rerouted | route-06 frozen |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.1 ps | route-06 electrical |
+| Port buffers | every port | all ports | route-06 electrical |
+| clk_dp insertion at SS | under 350 ps | 320.5 ps (gen4), 323.5 ps (gen3), 326.2 ps (shift) | make clock-check on route-06 |
+| clk_dp skew | 80 ps | 60.2 ps at SS, 54.3 ps at TT, 53.4 ps at FF | make clock-check on route-06 |
+| gen4 against gen3 at PHY registers | within 20 ps | 3.0 ps at SS | make clock-check on route-06 |
+| SLVT share | at most 32% | 15.2% | make clock-check on route-06 |
+| Clock pin slew at TT | at most 60 ps | 43.2 ps | route-06 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 28.7 ps (shift, bound 500 ps) | route-06 clocks |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-06 ir |
+| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-06 rtl |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | route-06 |
+| Scan shift through every chain | all chains | 16 of 16 on the ECO's netlist | make scan-sim on route-06 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and ECO netlists | make xsim on route-06 |
 
-What changed from route-02 to route-05, each with its record in runs/
-(route-04 was the same flow, run in a working copy from route-02's
-placement):
+What changed from route-05 (release 2.0) to route-06 (release 2.1):
 
-- The hclk test mux takes scan_clk through a delay line of ten BUFx4f, so
-  in shift the hclk registers sit at the clk_dp registers' mean arrival,
-  which the tester's strobe refers to, instead of 84 to 118 ps ahead of it.
-  That closed output hold on ahb_hrdata in shift (clock-tree-03.rst).
-- The repairs on the global route use sign-off's capacitance for M5 to M7
-  (7 to 44% over the platform's) and a 20 ps setup margin. That closed the
-  two long nets over the slew limit (slew-01.rst).
-- A new stage repairs hold in shift once more on the final global route,
-  after the gen4 repairs, which had split a flop's output net on a path
-  between the hclk and clk_dp trees (hold-02.rst).
+- The specification now keeps 10 ps of hold margin in every mode and corner,
+  for the 4 to 6 ps that flat chip timing reads worse than the block alone
+  and for the spread between rebuilds.
+- The hold ECO (eco/, `make eco`) times the rebuilt release database in each
+  mode and corner, puts an HB1xp67 delay cell on every endpoint under 12 ps,
+  places the new cells where nearby fill makes way with every other cell
+  locked, and routes only the nets that it touched by incremental global and
+  detailed routing (runs/hold-eco-01.rst, runs/route-06.rst). Its own
+  configuration, signoff/rangeley_eia_eco.toml, freezes logic, pins, pin
+  order, outline, clock tree and placement against the release database and
+  sets the hold goal. The RTL, constraints and flow of release 2.0 are
+  unchanged, and `make signoff` rebuilds release 2.0's database first.
 
-### Release 2.0
+### Release 2.1
 
-Release 2.0 is the layout of run route-05. `make release` (`signoff run
-signoff/rangeley_eia.toml --release`) on the database that route-05's `make
-signoff` left, at the same commit, gave **SIGNOFF PASS** under the release
-bars, with 29 checks passed (runs/release-2.0.rst). doc/integration.rst and
-the hand-off views describe release 2.0. The views are build results: `make
-signoff` of commit e406026 or later rebuilds them, and
-runs/views-excerpt-route-05.txt holds their timing summaries. Release 1.0
-(route-02, runs/release-1.0.rst) was not signed off and is replaced.
+Release 2.1 is the ECO's database of run route-06, with the scripts of commit
+9fc2e5c. `make release` (`signoff run signoff/rangeley_eia_eco.toml
+--release`) on it gave **SIGNOFF PASS** with 30 checks passed, the ECO's
+frozen check and the 10 ps hold goal among them (runs/release-2.1.rst). It
+keeps release 2.0's LEF, pin order, outline, clock tree and placement, so a
+chip floorplan made for release 2.0 takes it unchanged. doc/integration.rst
+and the hand-off views, which `make views` writes from the ECO's database,
+describe release 2.1. Release 2.0 (route-05, runs/release-2.0.rst) is
+replaced.
 
 ### Closed and open
 
-Closed: the specification, interface, integration notes and review table,
-the reference model, the RTL (frozen) with its testbench, coverage and
-mutants in CI, constraints for the three modes, the flow from synthesis
-through scan, clock tree, routing, ECO and GDS, the hand-off views, the scan
-shift and four-state simulations, and sign-off: one unbroken `make signoff`
-from a clean checkout (route-05) gives SIGNOFF PASS, and the project's clock
-check meets every target on its database.
+Closed: the specification, interface, integration notes and review table, the
+reference model, the RTL (frozen) with its testbench, coverage and mutants in
+CI, constraints for the three modes, the flow from synthesis through scan,
+clock tree, routing, ECO and GDS, the hold ECO on the routed release database
+with its own sign-off configuration, the hand-off views, the scan shift and
+four-state simulations, and sign-off: route-06 gives SIGNOFF PASS for the
+rebuilt release database and for the ECO's database under the release bars,
+with 10.7 ps of hold at FF against the 10 ps margin, and the project's clock
+check meets every target on the ECO's database.
 
 Open, or known and left as it is:
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
-- Hold at FF is met by 4.8 ps. The sign-off command's notes on this kit
-  report that flat timing of a chip read hold inside a block 4 to 6 ps worse
-  than the block alone, so the chip's flat timing must check it
-  (doc/integration.rst). No chip exists here to run that.
-- The flow repeats closely but not to the bit: route-04 and route-05 agree
-  in every report up to detailed routing, and setup after it differed by
-  3.3 ps (runs/route-05.rst).
+- route-06 did not run as one unbroken `make signoff`. The ECO stopped
+  twice on faults of its own script (a pin without an access point, then a
+  braced file name), each fixed and the ECO run again in the same build
+  folder. After the second stop `make signoff` was stopped, and the ECO, the release run, the project's checks and the ECO's plain sign-off ran as separate make targets in the same clone (runs/route-06.rst). One unbroken `make signoff` of the final scripts from a clean checkout has not been run.
+- The hold margin rests on one ECO pass. After it, hold at FF is
+  +10.7 ps against the 10 ps goal, since endpoints that the ECO leaves
+  alone can move by a ps or two when their drivers' nets are routed again
+  (runs/hold-eco-01.rst).
+- The flow repeats closely but not to the bit: route-04, route-05 and
+  route-06 agree in every report up to detailed routing, and differ after
+  it (release database hold at FF +4.8 ps in route-05, +5.4 ps in route-06,
+  runs/route-06.rst).
 - The four-state simulation gives the clock mux flops and select_age, which
   have no reset by design, a known value whenever they would be unknown
   before 32 ns (doc/specification.rst, "Four-state reset simulation").
 - The hclk scan chain has 233 flops against about 1,013 in each clk_dp chain,
   since a chain stays in one clock domain.
-- The incremental global router crashes on this design (GRT-0229, GRT-0183),
-  so each repair on the global route routes every net again, and the ECO on
-  the routed database only swaps threshold flavours.
-- The worst setup path (+9.4 ps at SS) is the register read from
+- The incremental global router failed inside the main flow's repair
+  sessions (GRT-0229) and in a swap callback, so the repairs on the global
+  route still route every net again. It works in the hold ECO, which opens
+  it before its edits on the routed database. The ECO's detailed routing
+  still walks the whole design (19 to 28 minutes, 35 GB).
+- The worst setup path (+10.8 ps at SS) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
 - Two control mutants of sign-off's default draw survive (18 of 20 caught,
@@ -169,9 +186,10 @@ The flow needs the machine's EDA installation and nothing from the network:
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the model's tests, the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair |
-| `make final` | clock tree, routing, ECO, the final database, netlist, DEF and GDS |
-| `make signoff` | everything above from a clean checkout, then `signoff run` and the project's own checks |
-| `make release` | `signoff run --release` on the database that `make signoff` left: the release bars, where an open item fails too |
+| `make final` | clock tree, routing, the flavour swap ECO, the release database, netlist, DEF and GDS |
+| `make eco` | the hold ECO on the release database: count, delay cells, incremental routing, netlist, GDS, picture and the slack before and after (build/eco) |
+| `make signoff` | everything above from a clean checkout, then the hold ECO, `signoff run` on the release database and on the ECO's, and the project's own checks on the ECO's database |
+| `make release` | `signoff run --release` of the ECO's configuration on the database that `make signoff` left: the release bars, where an open item fails too |
 | `make signoff-checks` | floorplan check, clock check, scan shift and four-state simulations, hand-off views and their read-back |
 | `make views` | LEF, Liberty per mode and corner, netlist, SPEF, SDCs, pin order and timing reports in build/views |
 | `make views-check` | each Liberty view timed as a cell against the flat block, interface by interface; `make views-bad` writes a view that it must fail |
@@ -180,7 +198,9 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make ir-estimate` | static IR drop of the placed design, and the chip grid's feed points |
 | `make mutant-proofs`, `make mutant-lockstep` | proofs and lockstep bench runs of the two surviving mutants (tests/mutants); `make mutant-bad-inputs` shows that both fail on a mutant that the bench catches and on proofs without an assumption |
 
-`build/` holds every result and is never committed. The whole of `make
-signoff` took 2 hours 8 minutes in route-05 at 4 threads (8 for detailed
-routing), with 34 GB of memory at its peak: 39 minutes of it detailed
-routing, 23 the signoff run and 18 the project's checks and views.
+`build/` holds every result and is never committed. In route-05 the whole of
+`make signoff`, without the ECO, took 2 hours 8 minutes at 4 threads (8 for
+detailed routing), with 34 GB of memory at its peak. In route-06 the flow to
+the release database took 1 hour 35 minutes and its sign-off 21 minutes, the
+hold ECO 34 minutes (35.7 GB at its peak in detailed routing), the ECO's
+release sign-off 26 minutes and the project's checks and views 25 minutes.
