@@ -47,9 +47,13 @@ its own, with one corner loaded, on sign-off's own SPEF of that corner.
    * - parasitics
      - spef/rangeley_eia_SS.spef, \_TT, \_FF
      - copies of sign-off's extraction of the same database
-   * - timing models
+   * - timing models, late (setup)
      - lib/rangeley_eia_MODE_CORNER.lib, 3 modes by SS, TT, FF
-     - write_timing_model
+     - write_timing_model on the SDF of the flat block with the derates in
+       it, then scripts/liberty_views.py
+   * - timing models, early (hold)
+     - lib/rangeley_eia_MODE_CORNER_min.lib, library rangeley_eia_MODE_CORNER_min
+     - the same session, scripts/liberty_views.py
    * - constraints
      - sdc/gen4.sdc, gen3.sdc, shift.sdc, common.tcl
      - copies of constraints/
@@ -64,27 +68,55 @@ its own, with one corner loaded, on sign-off's own SPEF of that corner.
      - report_checks, worst five paths of each group with the clock paths,
        and the worst slack at each interface
 
-The timing models are written from copies of the mode SDCs without
-set_driving_cell, because write_timing_model counts an input's driving cell
-into every arc from that port, the clock ports included. The chip's own
-drivers are then timed once, at the top. The models' checks and clock-tree
-paths are scalar values, and their output delays are tables over load. For sign-off at
-the top, use the netlist with the SPEF of each corner.
+Each mode and corner has two timing models of the same cell, rangeley_eia:
+the late one for setup and the early one (_min) for hold. Read both into the
+chip's corner, ``read_liberty -max`` the late and ``read_liberty -min`` the
+early one. They are written as follows (flow/views.tcl):
+
+- **Derates inside.** write_timing_model sets the SDC's derates aside while
+  it measures. The block's delays are therefore written as an SDF from the
+  flat block with its drivers, and scripts/sdf_derate.py multiplies every
+  min field by the early derate (0.95, 0.90 for the macros) and every max
+  field by the late one (1.05, 1.10). The session stops unless the flat
+  block timed on that SDF without derates gives every interface's worst
+  slack within 1 ps of the derated flat block. The models therefore carry
+  the block's derates: **set the block instance's cell derate to 1.0 at the
+  chip** (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+  the instance), or the block is derated twice.
+- **No drivers.** The models are written from copies of the mode SDCs
+  without set_driving_cell, because write_timing_model counts an input's
+  driving cell into every arc from that port, the clock ports included. Each
+  input port instead gets the slew that its driving cell gives it in the
+  flat block, as an input transition, and the SDF entries of the input
+  ports' wires, which hold the drivers' delays, are left out. The chip's own
+  drivers are then timed once, at the top.
+- **Outputs anchored.** A model's output arc has one delay table, from the
+  latest path, and its values came out 4 to 5 ps above the latest arrival at
+  the same load. scripts/liberty_views.py moves each output table so that at
+  the constraints' 4 fF it gives the port's latest arrival in the late model
+  and its earliest arrival in the early one, as the same session times them.
+  On ahb_hrdata the earliest arrival is up to 747 ps before the latest
+  (gen4 at SS), which one table could not hold.
+- **dp_resetn.** The SDC bounds dp_resetn with ``set_max_delay
+  -ignore_clock_latency``, and the model's setup arc subtracts the clock
+  latency inside the block, which the same bound at the chip would then
+  credit. Its setup constraints are written as the greatest data delay plus
+  setup time to each capture clock's endpoints, without the latency.
+
+The models' checks and clock-tree paths are scalar values, and their output
+delays are tables over load. For sign-off at the top, use the netlist with the
+SPEF of each corner.
 
 ``make views-check`` reads the timing models back. It times each mode's and
-corner's model as the only cell of a wrapper, against the block's clocks, port
-budgets, drivers, loads and derates, and compares the worst setup and hold
-slack of each interface with the flat block on the same SPEF, within 3 ps. On
-release 2.0 and on release 2.1 it fails with 107 differences, and every
-difference makes the model optimistic (runs/views-check-01.rst,
-runs/route-06.rst). write_timing_model leaves the derates out of the
-checks that it measures inside the block, starts every arc from an ideal edge
-at the port, and keeps one delay for each output arc, taken from the latest
-path. Input setup and hold then read 5 to 32 ps better than in the flat
-block, output hold 6 to 71 ps better (most on ahb_hrdata), and the dp_resetn
-bound 94 to 261 ps better. At phy_rx in gen4 at SS the model reads
-57.6 ps of setup where the block has 27.7 ps. The models serve for planning
-the chip, and its timing must use the netlist and SPEF.
+corner's pair of models as the only cell of a wrapper, against the block's
+clocks, port budgets, drivers, loads and derates, with the cell's derate at
+1.0 as above, and compares the worst setup and hold slack of each interface
+with the flat block on the same SPEF, within 3 ps. On route-06's ECO
+database all 111 constrained group checks agreed within 1.9 ps
+(runs/views-check-02.rst); the views of release 2.0 and of route-06 as
+first written had failed it with 107 differences, every one optimistic
+(runs/views-check-01.rst). A view written with the drivers kept fails it at
+SS (3.2 to 6.0 ps) but not at FF, where the drivers add under 3 ps.
 
 The constraint copies source /opt/signoff/sdc.tcl for ``at_mean_arrival``,
 which places the AHB-Lite and scan port delays at the mean clock arrival of

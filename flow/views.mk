@@ -50,7 +50,13 @@ SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(call spef_view,$(corner)))
 SDC_VIEWS    = $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(SDC_FILES)))
 WRITTEN_SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(mode).sdc)
 LIBERTY_VIEWS = $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+    $(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(mode)_$(corner).lib $(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(mode)_$(corner)_min.lib))
+sdf_view     = $(VIEWS_WORK)/sdf/$(DESIGN_NAME)_$(1)_$(2).sdf
+
+# The derates of constraints/common.tcl, which the Liberty views carry in
+# their delays (scripts/sdf_derate.py). The sdf kind in flow/views.tcl stops
+# when they do not reproduce the derated timing of the flat block.
+VIEW_DERATES ?= --early 0.95 --late 1.05 --macro-early 0.90 --macro-late 1.10 --macro-prefix fake
 TIMING_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach check,$(TIMING_CHECKS),\
     $(VIEWS_DIR)/reports/$(mode)_$(check).txt))
 
@@ -63,6 +69,7 @@ define views_session
 	@echo "views: $(strip $(1) $(2) $(5) $(3)) from $(ODB), log $(VIEWS_WORK)/logs/$(4).log"
 	@VIEW_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_CHECK=$(5) VIEW_OUTPUT=$@ VIEW_ODB=$(ODB) \
 	VIEW_SPEF=$(if $(3),$(call spef_view,$(3))) VIEW_LIBS="$(if $(3),$(call view_corner_libs,$(3)))" \
+	VIEW_SDF=$(if $(and $(2),$(3)),$(call sdf_view,$(2),$(3))) VIEW_DERATES="$(VIEW_DERATES)" \
 	VIEW_WORK=$(VIEWS_WORK)/$(4) DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp \
 	VIEW_DRIVERS=$(VIEW_DRIVERS) $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_WORK)/logs/$(4).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_WORK)/logs/$(4).log; rm -f $@; exit 1; }
@@ -98,10 +105,22 @@ $(VIEWS_SPEF_DIR)/%.spef:
 	@echo "views: $@ is missing; run make signoff first, or set VIEWS_SPEF_DIR to the parasitics of a sign-off run of $(ODB)"
 	@exit 1
 
-# Liberty by mode_corner, such as gen4_SS, and reports by mode_check_corner,
-# such as gen4_hold_FF
-$(VIEWS_DIR)/lib/$(DESIGN_NAME)_%.lib: $(ODB) $(SPEF_VIEWS) $(SDC_FILES) flow/views.tcl
+# Liberty by mode_corner, such as gen4_SS: the late view for setup, and the
+# early one (_min) for hold, written in the same session. Each takes its
+# delays from an SDF of the flat block with the derates in them.
+.SECONDARY: $(foreach mode,$(LIBERTY_MODES),$(foreach corner,$(VIEW_CORNERS),$(call sdf_view,$(mode),$(corner))))
+$(VIEWS_WORK)/sdf/$(DESIGN_NAME)_%.sdf: $(ODB) $(SPEF_VIEWS) $(SDC_FILES) flow/views.tcl flow/views_slacks.tcl \
+                                        scripts/sdf_derate.py
+	$(call views_session,sdf,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),sdf_$*)
+
+$(VIEWS_DIR)/lib/$(DESIGN_NAME)_%.lib: $(ODB) $(SPEF_VIEWS) $(SDC_FILES) flow/views.tcl scripts/liberty_views.py \
+                                       $(VIEWS_WORK)/sdf/$(DESIGN_NAME)_%.sdf
 	$(call views_session,liberty,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),liberty_$*)
+
+$(VIEWS_DIR)/lib/$(DESIGN_NAME)_%_min.lib: $(VIEWS_DIR)/lib/$(DESIGN_NAME)_%.lib
+	@test -s $@ || { echo "views: $< was written without $@"; exit 1; }
+
+# Reports by mode_check_corner, such as gen4_hold_FF
 
 $(VIEWS_DIR)/reports/%.txt: $(ODB) $(SPEF_VIEWS) $(SDC_FILES) flow/views.tcl
 	$(call views_session,timing,$(word 1,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),timing_$*,$(word 2,$(subst _, ,$*)))
@@ -134,7 +153,7 @@ views-check: $(foreach case,$(VIEWS_CHECK_CASES),$(VIEWS_CHECK_DIR)/$(case)/view
 	  --cases $(VIEWS_CHECK_CASES) --views $(VIEWS_DIR)
 
 $(VIEWS_CHECK_DIR)/%/flat.txt: $(ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_SPEF_DIR)/$(corner).spef) $(SDC_FILES) \
-                               flow/views.tcl flow/views_check.tcl FORCE
+                               flow/views.tcl flow/views_check.tcl flow/views_slacks.tcl FORCE
 	@mkdir -p $(dir $@)
 	@echo "views-check: flat $* from $(ODB), log $(dir $@)flat.log"
 	@VIEW_KIND=flat VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUTPUT=$@ \
@@ -144,21 +163,21 @@ $(VIEWS_CHECK_DIR)/%/flat.txt: $(ODB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_S
 	  $(VIEWS_OPENROAD) flow/views.tcl > $(dir $@)flat.log 2>&1 \
 	  || { tail -n 20 $(dir $@)flat.log; rm -f $@; exit 1; }
 
-$(VIEWS_CHECK_DIR)/%/view.txt: $(VIEWS_CHECK_DIR)/%/flat.txt flow/views_check.tcl
+$(VIEWS_CHECK_DIR)/%/view.txt: $(VIEWS_CHECK_DIR)/%/flat.txt flow/views_check.tcl flow/views_slacks.tcl
 	@echo "views-check: view $* from $(VIEWS_DIR), log $(dir $@)view.log"
 	@VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUTPUT=$@ \
-	VIEW_LIBERTY=$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$*.lib VIEW_SDC=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc \
+	VIEW_LIBERTY=$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$*.lib VIEW_LIBERTY_EARLY=$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$*_min.lib VIEW_SDC=$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc \
 	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef VIEW_ARRIVALS=$(dir $@)arrivals.txt \
 	VIEW_LIBS="$(call view_corner_libs,$(word 2,$(subst _, ,$*)))" \
 	VIEW_WORK=$(dir $@)work DESIGN_NAME=$(DESIGN_NAME) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TMPDIR=/tmp \
 	  $(VIEWS_OPENROAD) flow/views_check.tcl > $(dir $@)view.log 2>&1 \
 	  || { tail -n 20 $(dir $@)view.log; rm -f $@; exit 1; }
 
-# A gen4 view at FF written with the input drivers kept, which counts each
+# A gen4 view at SS written with the input drivers kept, which counts each
 # driver twice at the next level, beside copies of the abstract and the SDC.
 # views-check must fail on it:
 #   make views-bad
-#   make views-check VIEWS_DIR=build/views_bad VIEWS_CHECK_DIR=build/views_check_bad LIBERTY_MODES=gen4 VIEW_CORNERS=FF
+#   make views-check VIEWS_DIR=build/views_bad VIEWS_CHECK_DIR=build/views_check_bad LIBERTY_MODES=gen4 VIEW_CORNERS=SS
 VIEWS_BAD_DIR ?= build/views_bad
 
 .PHONY: views-bad
@@ -166,7 +185,7 @@ views-bad:
 	mkdir -p $(VIEWS_BAD_DIR)/sdc
 	cp $(LEF_VIEW) $(VIEWS_BAD_DIR)/
 	cp $(VIEWS_DIR)/sdc/$(DESIGN_NAME)_gen4.sdc $(VIEWS_BAD_DIR)/sdc/
-	$(MAKE) $(VIEWS_BAD_DIR)/lib/$(DESIGN_NAME)_gen4_FF.lib VIEWS_DIR=$(VIEWS_BAD_DIR) VIEW_CORNERS=FF VIEW_DRIVERS=keep
+	$(MAKE) $(VIEWS_BAD_DIR)/lib/$(DESIGN_NAME)_gen4_SS_min.lib VIEWS_DIR=$(VIEWS_BAD_DIR) VIEW_CORNERS=SS VIEW_DRIVERS=keep
 
 # Clock tree of clk_dp in every mode and corner, on the SPEF of each corner in
 # SPEF_DIR (CORNER.spef) when it is given, else on placement estimates

@@ -86,6 +86,31 @@ proc read_parasitics {} {
     }
 }
 
+# An SDF of the same database: any warning, such as an instance or arc that
+# the reader does not find, stops the session.
+proc read_delays {path} {
+    tee -variable messages [list read_sdf $path]
+    if {[regexp {WARNING [A-Z]+-\d+} $messages]} {
+        error "$path does not annotate [file tail $::env(VIEW_ODB)] cleanly"
+    }
+}
+
+# Slews at the input ports, as the constraints' driving cells give them
+proc write_port_slews {path} {
+    set file [open $path w]
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        set values {}
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                lappend values [get_property $pin slew_${side}_$edge]
+            }
+        }
+        puts $file [list [get_full_name $port] {*}$values]
+    }
+    close $file
+}
+
 switch $kind {
     lef {
         read_db $source_odb
@@ -97,6 +122,65 @@ switch $kind {
         read_db $source_odb
         write_verilog -remove_cells [physical_only] $output
         stamp $output "// Written by write_verilog in flow/views.tcl from [file tail $source_odb], without taps, fillers and decaps"
+    }
+
+    sdf {
+        # Delays of the mode and corner with the derates in them
+        # write_timing_model sets the SDC's derates aside while it builds the
+        # model. The delays are therefore written as an SDF, each min field
+        # multiplied by the early and each max field by the late derate
+        # (scripts/sdf_derate.py, VIEW_DERATES), and read back in the view's
+        # session. Here the flat block is timed both ways, with the derates
+        # and with the SDF and no derates, and the session stops if any
+        # interface's worst slack differs by more than 1 ps, as it would if
+        # VIEW_DERATES did not match the constraints (a 5% factor left out
+        # moves the tightest interface by 10 ps or more). The SDF gives a
+        # cell's conditional arcs between two pins one entry, the least and
+        # the greatest of them (scripts/sdf_derate.py), where the flat block
+        # may time only the arc whose condition the mode's case analysis
+        # holds, such as a clock gate's with scan_en held in shift mode; that
+        # is pessimistic by up to 0.9 ps at the AHB-Lite inputs' hold in
+        # shift. The SDF that the
+        # view reads leaves out the input ports' interconnects, which hold
+        # the delays of the constraints' driving cells (scripts/sdf_derate.py).
+        set mode $::env(VIEW_MODE)
+        load_design $mode constraints/$mode.sdc
+        set work $::env(VIEW_WORK)
+        file mkdir $work
+        source flow/views_slacks.tcl
+        write_slacks $work/derated.txt
+        write_port_slews $output.slews
+        write_sdf -digits 6 -no_timestamp $work/written.sdf
+        puts [exec python3 scripts/sdf_derate.py $work/written.sdf $work/derated.sdf {*}$::env(VIEW_DERATES) \
+                  --without-ports $output.tmp]
+        file delete $work/written.sdf
+        unset_timing_derate
+        read_delays $work/derated.sdf
+        write_slacks $work/annotated.txt
+        set files {}
+        foreach name {derated annotated} {
+            set file [open $work/$name.txt r]
+            lappend files [split [string trim [read $file]] \n]
+            close $file
+        }
+        set worst 0.0
+        foreach derated [lindex $files 0] annotated [lindex $files 1] {
+            lassign $derated group check slack
+            lassign $annotated group_sdf check_sdf slack_sdf
+            if {$group ne $group_sdf || $check ne $check_sdf || ($slack eq "none") != ($slack_sdf eq "none")} {
+                error "views: $derated and $annotated do not pair"
+            }
+            if {$slack eq "none"} continue
+            set difference [expr {abs($slack_sdf - $slack)}]
+            puts [format "views: %-10s %-5s derated %9.2f  SDF %9.2f" $group $check $slack $slack_sdf]
+            if {$difference > 1.0} {
+                error "views: $group $check reads $slack_sdf ps with the SDF and $slack ps with the derates"
+            }
+            set worst [expr {max($worst, $difference)}]
+        }
+        puts "views: the SDF reproduces every interface's worst slack within [format %.2f $worst] ps"
+        file delete $work/derated.sdf
+        file rename -force $output.tmp $output
     }
 
     liberty {
@@ -129,6 +213,28 @@ switch $kind {
         }
         load_design $mode $copies/$mode.sdc
 
+        # Slews and delays of the flat block, derates included
+        # Each input port gets the slew that its driving cell gives it in the
+        # flat block, as a transition, which adds no delay. Every cell and net
+        # delay comes from the SDF of the same mode and corner, whose min and
+        # max fields carry the early and late derates (the sdf kind above).
+        # The derates are taken out here, so that the other figures of this
+        # session count them once.
+        if {!$drivers} {
+            set file [open $::env(VIEW_SDF).slews r]
+            foreach line [split [string trim [read $file]] \n] {
+                lassign $line name max_rise max_fall min_rise min_fall
+                set port [get_ports $name]
+                set_input_transition -rise -max $max_rise $port
+                set_input_transition -fall -max $max_fall $port
+                set_input_transition -rise -min $min_rise $port
+                set_input_transition -fall -min $min_fall $port
+            }
+            close $file
+        }
+        unset_timing_derate
+        read_delays $::env(VIEW_SDF)
+
         # Source clock through the mux
         # The model relates its checks only to clocks that enter at a port, so
         # clk_dp, defined at the mux output, is taken out and the open branch's
@@ -142,8 +248,78 @@ switch $kind {
             }
         }
 
-        write_timing_model -library_name ${design}_${mode}_${corner} -cell_name $design $output
-        stamp $output "/* Written by write_timing_model in flow/views.tcl from [file tail $source_odb], mode $mode, corner $corner, [expr {$drivers ? "with" : "without"}] input drivers, parasitics from [file tail $::env(VIEW_SPEF)] */"
+        set work $::env(VIEW_WORK)
+        file mkdir $work
+        write_timing_model -library_name ${design}_${mode}_${corner} -cell_name $design $work/model.lib
+
+        # What the model cannot hold
+        # An output arc has one delay table, from the latest path, and the
+        # chip would time output hold on it. Its values also come out 4 to 5
+        # ps above the latest arrival that this session times at the same
+        # load, as write_timing_model sizes the last stage again. Each output
+        # arc is therefore anchored to this session's arrivals at the load
+        # that the constraints set: the late view's table is moved so that it
+        # gives the port's latest arrival there, and the early view's (_min)
+        # so that it gives the earliest, in each direction, also where the
+        # mode leaves the port unconstrained (scan_out in gen4 and gen3). Each
+        # output has arcs from one clock only (scripts/liberty_views.py stops
+        # otherwise), so that both arrivals count from its edge. A port that
+        # the SDC bounds with set_max_delay -ignore_clock_latency gets setup
+        # arcs without the clock latency inside the block, which the model
+        # subtracts: its data delay to each endpoint plus that endpoint's
+        # setup time, the greatest for each capture clock.
+        set file [open $copies/common.tcl r]
+        set loads [regexp -all -inline -line {^\s*set_load\s.*$} [read $file]]
+        close $file
+        if {[llength $loads] != 1 || ![regexp {^\s*set_load (\S+) \[all_outputs\]\s*$} [lindex $loads 0] -> load]} {
+            error "views: the outputs' load is not set once for all of them in constraints/common.tcl"
+        }
+        set patches [open $work/patches.txt w]
+        puts $patches "load $load"
+        sta::worst_slack_cmd max
+        sta::worst_slack_cmd min
+        foreach port [all_outputs] {
+            set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+            foreach edge {rise fall} {
+                set latest [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+                set earliest [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+                if {$latest eq "NULL" && $earliest eq "NULL"} continue
+                if {$latest eq "NULL" || $earliest eq "NULL"} {
+                    error "views: [get_full_name $port] has only one of a latest and an earliest $edge arrival"
+                }
+                puts $patches "arrival [get_full_name $port] $edge [format %.5f [sta::time_sta_ui [$latest arrival]]] [format %.5f [sta::time_sta_ui [$earliest arrival]]]"
+            }
+        }
+        set file [open $copies/$mode.sdc r]
+        set text [read $file]
+        close $file
+        foreach {-> name} [regexp -all -inline -line {^\s*set_max_delay\s.*-ignore_clock_latency\s.*-from \[get_ports (\w+)\]\s*$} $text] {
+            set port [get_ports $name]
+            foreach edge {rise fall} {
+                set worst {}
+                foreach end [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                    set clock [get_name [get_property $end endpoint_clock]]
+                    set points [get_property $end points]
+                    set value [expr {[sta::time_sta_ui [$end data_arrival_time]] - [get_property [lindex $points 0] arrival] + [sta::time_sta_ui [$end margin]]}]
+                    if {![dict exists $worst $clock] || $value > [dict get $worst $clock]} {
+                        dict set worst $clock $value
+                    }
+                }
+                if {[dict size $worst] == 0} {
+                    error "views: $name is bounded with -ignore_clock_latency but has no $edge path"
+                }
+                dict for {clock value} $worst {
+                    puts $patches "latency $name $clock $edge [format %.5f $value]"
+                }
+            }
+        }
+        close $patches
+        set stem [file rootname $output]
+        puts [exec python3 scripts/liberty_views.py --model $work/model.lib --patches $work/patches.txt \
+                  --late $output --early ${stem}_min.lib]
+        set origin "from [file tail $source_odb], mode $mode, corner $corner, [expr {$drivers ? "with" : "without"}] input drivers, parasitics from [file tail $::env(VIEW_SPEF)], delays from [file tail $::env(VIEW_SDF)] with the derates in them"
+        stamp $output "/* Written by write_timing_model and scripts/liberty_views.py in flow/views.tcl $origin; late view, for setup */"
+        stamp ${stem}_min.lib "/* Written by write_timing_model and scripts/liberty_views.py in flow/views.tcl $origin; early view, for hold */"
     }
 
     timing {

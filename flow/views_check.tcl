@@ -2,44 +2,7 @@
 
 set output $::env(VIEW_OUTPUT)
 
-# Interface groups: name, direction and ports
-set interfaces {
-    phy_rx    from {phy_rx*}
-    phy_tx    to   {phy_tx*}
-    ahb_in    from {ahb_*}
-    hresetn   from {hresetn}
-    ahb_out   to   {ahb_* trig_out}
-    scan_in   from {scan_in*}
-    scan_out  to   {scan_out*}
-    dp_resetn from {dp_resetn}
-}
-
-proc write_slacks {path} {
-    set file [open $path w]
-    foreach {name direction pattern} $::interfaces {
-        set port_direction [dict get {from input to output} $direction]
-        set ports [get_ports -quiet $pattern -filter "direction == $port_direction"]
-        foreach {check side} {setup max hold min} {
-            set ends {}
-            if {[llength $ports]} {
-                set ends [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1 -sort_by_slack]
-            }
-            if {$ends eq ""} {
-                puts $file "$name $check none"
-                continue
-            }
-            set worst [lindex $ends 0]
-            foreach end $ends {
-                if {[$end slack] < [$worst slack]} {
-                    set worst $end
-                }
-            }
-            set slack [format %.2f [sta::time_sta_ui [$worst slack]]]
-            puts $file "$name $check $slack [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]"
-        }
-    }
-    close $file
-}
+source flow/views_slacks.tcl
 
 # Flat block
 # views.tcl has loaded it. The port delays that count from a register's clock
@@ -70,7 +33,9 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
-read_liberty $::env(VIEW_LIBERTY)
+# The late view times setup and the early one hold, as the chip reads them
+read_liberty -max $::env(VIEW_LIBERTY)
+read_liberty -min $::env(VIEW_LIBERTY_EARLY)
 
 set file [open $::env(VIEW_LIBERTY) r]
 set text [read $file]
@@ -142,5 +107,10 @@ foreach line [split $text \n] {
 close $constraints
 puts "views_check: $dropped lines of [file tail $::env(VIEW_SDC)] name inner pins, cells or clk_dp and were left out"
 read_sdc $::env(VIEW_WORK)/wrapper.sdc
+
+# The views carry the block's derates in their delays, so the block's cell
+# is not derated again (doc/integration.rst)
+set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
 
 write_slacks $output

@@ -158,12 +158,15 @@ Open, or known and left as it is:
   mutant-proofs` and `make mutant-lockstep` rerun both.
 - Power and IR drop rest on the SRAMs' typical-only views and the stated
   macro powers, so they are estimates.
-- The Liberty views are optimistic at every interface against the flat
-  block: phy_rx setup in gen4 at SS reads 57.6 ps in the view and 27.7 ps
-  flat, and output hold up to 71 ps better. write_timing_model leaves out the
-  derates, the drivers' slew and the shortest output paths. `make
-  views-check` fails on them and stands in signoff/pending, and the chip must
-  time the netlist and SPEF (runs/views-check-01.rst).
+- The Liberty views have been read back only in a wrapper against the flat
+  block (`make views-check`): all 111 constrained interface checks agree
+  within 1.9 ps on route-06's database (runs/views-check-02.rst). Each mode
+  and corner has a late view for setup and an early one (_min) for hold,
+  both carrying the block's derates, so the chip must set the block cell's
+  derate to 1.0 (doc/integration.rst). The check's 3 ps tolerance misses a
+  view written with the drivers kept at FF (1.9 to 2.9 ps off). No chip-level
+  timing with the views has run; the chip's sign-off should time the netlist
+  and SPEF.
 
 ## Tools
 
