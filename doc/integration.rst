@@ -11,12 +11,12 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is release 2.1, the database of the hold ECO in run route-06. That run is
-a ``make signoff`` of commit 215e791 in a clean checkout, with the ECO's
-script taken from commit 9fc2e5c after it had stopped twice (see
-`Hold margin and the ECO`_). It rebuilt release 2.0's database, which gave
-SIGNOFF PASS, and added 146 delay cells to it, and the ECO's database gave
-SIGNOFF PASS in gen4, gen3 and shift on its own configuration (see
+chip is release 2.1, the database of the hold ECO in run route-07. That run is
+one ``make signoff`` of commit 432563f in a clean checkout, which ran to its
+end without a stop (see `Hold margin and the ECO`_). It rebuilt release
+2.0's database, which gave SIGNOFF PASS, and added 142 delay cells to it, and
+the ECO's database gave SIGNOFF PASS in gen4, gen3 and shift on its own
+configuration, also under the release bars (see
 `Sign-off`_). Release 2.1 keeps release 2.0's outline, LEF, pins and pin
 order, clock tree and the placement of every cell, so a chip floorplan made
 for release 2.0 takes it unchanged.
@@ -95,8 +95,9 @@ early one. They are written as follows (flow/views.tcl):
   the same load. scripts/liberty_views.py moves each output table so that at
   the constraints' 4 fF it gives the port's latest arrival in the late model
   and its earliest arrival in the early one, as the same session times them.
-  On ahb_hrdata the earliest arrival is up to 747 ps before the latest
-  (gen4 at SS), which one table could not hold.
+  On ahb_hrdata the early model's tables lie up to 747 ps below the
+  write_timing_model tables (gen4 at SS, route-07), which one table could
+  not hold.
 - **dp_resetn.** The SDC bounds dp_resetn with ``set_max_delay
   -ignore_clock_latency``, and the model's setup arc subtracts the clock
   latency inside the block, which the same bound at the chip would then
@@ -111,8 +112,9 @@ SPEF of each corner.
 corner's pair of models as the only cell of a wrapper, against the block's
 clocks, port budgets, drivers, loads and derates, with the cell's derate at
 1.0 as above, and compares the worst setup and hold slack of each interface
-with the flat block on the same SPEF, within 3 ps. On route-06's ECO
-database all 111 constrained group checks agreed within 1.9 ps
+with the flat block on the same SPEF, within 3 ps. On route-07's ECO
+database all 111 constrained group checks agreed within 1.8 ps
+(runs/route-07.rst), and within 1.9 ps on route-06's
 (runs/views-check-02.rst); the views of release 2.0 and of route-06 as
 first written had failed it with 107 differences, every one optimistic
 (runs/views-check-01.rst). A view written with the drivers kept fails it at
@@ -426,29 +428,29 @@ SS and every figure of the shift mode.
      - gen3 hold FF
      - Run
    * - phy_rx inputs
-     - 27.9
-     - 58.7
-     - 258.6
-     - 57.0
-     - route-06
+     - 27.2
+     - 59.1
+     - 257.9
+     - 57.5
+     - route-07
    * - phy_tx outputs
-     - 59.0
+     - 59.3
      - 42.9
-     - 283.8
-     - 44.6
-     - route-06
+     - 284.3
+     - 44.5
+     - route-07
    * - AHB-Lite inputs
-     - 1,899.2
-     - 22.3
-     - 1,899.2
-     - 22.3
-     - route-06
+     - 1,901.1
+     - 22.2
+     - 1,901.1
+     - 22.2
+     - route-07
    * - AHB-Lite outputs, trig_out
-     - 1,218.2
-     - 52.0
-     - 1,218.2
-     - 52.0
-     - route-06
+     - 1,217.6
+     - 52.8
+     - 1,217.6
+     - 52.8
+     - route-07
 
 All figures are in ps. Paths from the capture banks to ahb_hrdata rest on the
 SRAMs' typical view (see `SRAM views`_).
@@ -666,22 +668,22 @@ makes way, with every other cell locked, and routes only the nets that it
 touched. Its own sign-off configuration, signoff/rangeley_eia_eco.toml,
 checks that logic, pins, pin order, outline, clock tree and placement are as
 in the release database, and holds hold_slack_ns to at least 10 ps. In
-route-06 the ECO added 146 cells, removed, moved or resized none, and
-rerouted 307 nets.
+route-07 the ECO added 142 cells, removed, moved or resized none, and
+rerouted 300 nets (146 and 307 in route-06, whose detailed routing differed).
 
 Sign-off
 --------
 
-Run route-06 signed off both databases on the same machine. Release 2.0's
-database, rebuilt by the main flow, gave SIGNOFF PASS with 29 checks passed
-on signoff/rangeley_eia.toml. The ECO's database gave SIGNOFF PASS with 30 checks passed on
-signoff/rangeley_eia_eco.toml, frozen and the hold goal included, and
-``make release`` on it applied the release bars and gave SIGNOFF PASS with 30 checks passed
-(runs/release-2.1.rst). The project's own checks on the ECO's database:
-the floorplan check, the clock check with the figures below, scan shift
-through all 16 chains of the ECO's netlist and the four-state reset
-simulations of the synthesized and ECO netlists passed. The read-back of the
-Liberty views failed, as described under `Hand-off views`_.
+Run route-07 signed off both databases in one ``make signoff``. Release
+2.0's database, rebuilt by the main flow, gave SIGNOFF PASS with 29 checks
+passed on signoff/rangeley_eia.toml. The ECO's database gave SIGNOFF PASS
+with 30 checks passed on signoff/rangeley_eia_eco.toml, frozen and the hold
+goal included, and ``make release`` on it applied the release bars and gave
+SIGNOFF PASS with 30 checks passed (runs/release-2.1.rst). The project's own
+checks on the ECO's database all passed: the floorplan check, the clock check
+with the figures below, scan shift through all 16 chains of the ECO's
+netlist, the four-state reset simulations of the synthesized and ECO
+netlists, and the read-back of the Liberty views (see `Hand-off views`_).
 
 .. list-table::
    :header-rows: 1
@@ -691,24 +693,24 @@ Liberty views failed, as described under `Hand-off views`_.
      - Limit
      - Run
    * - clk_dp insertion at SS, latest register
-     - 320.5 ps (gen4), 323.5 ps (gen3), 326.2 ps (shift)
+     - 321.4 ps (gen4), 324.2 ps (gen3), 327.2 ps (shift)
      - under 350 ps
-     - route-06
+     - route-07
    * - clk_dp skew
-     - 60.2 ps at SS, 54.3 ps at TT, 53.4 ps at FF
+     - 61.5 ps at SS, 55.5 ps at TT, 54.6 ps at FF
      - 80 ps
-     - route-06
+     - route-07
    * - PHY port registers, gen4 against gen3, mean late arrival at SS
-     - 275.7 against 278.7 ps
+     - 275.9 against 278.7 ps
      - within 20 ps
-     - route-06
+     - route-07
    * - SLVT cells
-     - 15.2% (14,989 of 98,699)
+     - 15.2% (14,989 of 98,695)
      - at most 32%
-     - route-06
+     - route-07
 
 The margins of the layout that goes to the chip, from sign-off's slack and
-electrical checks of the ECO's database in route-06:
+electrical checks of the ECO's database in route-07:
 
 .. list-table::
    :header-rows: 1
@@ -717,20 +719,20 @@ electrical checks of the ECO's database in route-06:
      - Value
      - Run
    * - setup at SS, gen4 / gen3 / shift
-     - +10.8 / +258.6 / +561.6 ps
-     - route-06
+     - +7.5 / +257.9 / +562.6 ps
+     - route-07
    * - hold in gen4 and gen3, FF / TT / SS
-     - +10.7 / +20.1 / +31.3 ps
-     - route-06
+     - +10.7 / +20.1 / +31.2 ps
+     - route-07
    * - hold in shift, FF / TT / SS
-     - +10.7 / +14.2 / +15.3 ps
-     - route-06
+     - +10.7 / +14.1 / +14.9 ps
+     - route-07
    * - signal slew at SS
-     - 0 pins over 320 ps, worst 314.1 ps
-     - route-06
+     - 0 pins over 320 ps, worst 312.6 ps
+     - route-07
    * - clock pin slew at TT
-     - 43.2 ps, against 60 ps
-     - route-06
+     - 43.4 ps, against 60 ps
+     - route-07
 
 The worst setup path at SS in gen4 is inside the block, from the shared access
 logic's address register to a lane's response data. Figures elsewhere in
@@ -744,11 +746,11 @@ be used.
 What was run
 ~~~~~~~~~~~~
 
-``make views`` ran at the end of route-06 on the ECO's database with the SPEF
-of its sign-off, and every view in the first table was written. Its timing reports agree with
-sign-off's slack figures (10.8 ps of setup in gen4 at SS, 10.7 ps of hold at
-FF). runs/views-excerpt-route-06.txt holds
-the timing reports' summaries, and those of route-01, route-02 and route-05
+``make views`` ran at the end of route-07 on the ECO's database with the SPEF
+of its sign-off, and every view in the first table was written. Its timing
+reports agree with sign-off's slack figures (7.5 ps of setup in gen4 at SS,
+10.7 ps of hold at FF). runs/views-excerpt-route-07.txt holds the timing
+reports' summaries, and those of route-01, route-02, route-05 and route-06
 are kept beside it. The timing models have been read back only in the
 wrapper of ``make views-check``, not at a chip level, the abstract has not
 been placed in a chip floorplan, and flat timing of a chip with the block has

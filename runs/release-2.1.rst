@@ -1,13 +1,22 @@
 Release 2.1
 ===========
 
-Release 2.1 is the hold ECO's database of run route-06 (runs/route-06.rst).
-route-06 rebuilt release 2.0's database with ``make signoff`` in a clean
-clone of commit 215e791 and applied the ECO of eco/ to it, with eco/hold.tcl
-as of commit 9fc2e5c. ``make release`` then ran ``signoff run
+Release 2.1 is the hold ECO's database of run route-07 (runs/route-07.rst),
+commit 432563f. route-07 is one ``make signoff`` in a clean clone of that
+commit: it rebuilt release 2.0's database, applied the ECO of eco/ to it,
+signed off both databases and ran the project's checks, all passing, with no
+stage stopped or run by hand. ``make release`` then ran ``signoff run
 signoff/rangeley_eia_eco.toml --release`` in the same clone, on the
-database, netlist and GDS that the ECO left. The run took 26 minutes (09:17 to 09:43 on 2026-12-26), beside the
-project's checks.
+database, netlist and GDS that the ECO left, from 15:28 to 15:54 on
+2026-12-26, beside the project's checks.
+
+The first record of release 2.1 named route-06's ECO database (commit
+9fc2e5c), whose ECO had been finished by hand after two stops of its script.
+route-07 replaces it: the ECO is the same script, and the layout differs only
+in detailed routing, which does not repeat to the bit (setup at SS in gen4
++7.5 ps here against +10.8 ps there; hold at FF +10.7 ps in both). Its
+hand-off views differ from route-06's, since ``make views`` now writes late
+and early Liberty views with the block's derates in them (doc/integration.rst).
 
 Verdict
 -------
@@ -16,14 +25,14 @@ Verdict
 
    SIGNOFF PASS rangeley_eia_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Every check passed under the release bars. frozen found no change in
-logic, pins, pin order, outline, clock tree or placement against the rebuilt
-release database (146 cells added, 307 nets rerouted), the goals passed with
+Every check passed under the release bars. frozen found no change in logic,
+pins, pin order, outline, clock tree or placement against the rebuilt
+release database (142 cells added, 300 nets rerouted), the goals passed with
 hold at 10.7 ps against the 10 ps margin, and record compared the run with
-the figures in runs/signoff.csv. signoff/pending holds only the project's own
-row for ``views-check``, which sign-off does not read. The figures are those
-of route-06's ECO: setup +10.8 ps at SS in gen4, hold +10.7 ps at FF, 0 pins
-over the slew limit, IR drop 2.80% and 2.84%, 160.8 mW.
+the figures in runs/signoff.csv. signoff/pending is empty. The figures are
+those of route-07's ECO: setup +7.5 / +257.9 / +562.6 ps at SS in gen4 /
+gen3 / shift, hold +10.7 ps at FF in every mode, 0 pins over the slew limit
+(worst 312.6 ps), IR drop 2.80% and 2.84%, 160.8 mW.
 
 What the checks leave out
 -------------------------
@@ -31,10 +40,14 @@ What the checks leave out
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted. Both SRAMs are black boxes
   taken as their LEF pins.
-- DRC: the deck ran on a sample of 80 of the die's 400 windows. The extra
-  draws that release 2.0 had (four seeds) were not run on release 2.1.
-- rtl: the compare points that a proof does not settle rest on 20,000
-  random cycles (figures in the run's report).
+- DRC: the deck ran on a sample of 80 of the die's 400 windows in the
+  release run. After route-07, ``signoff run signoff/rangeley_eia_eco.toml --only drc
+  --seed N`` drew four more samples of 80 windows from the ECO's GDS (N = 1
+  to 4, four runs at once, 784 to 805 s each, 15:58 to 16:12), and all four
+  passed. The draws may overlap, so at most 400 windows were read; the deck
+  has not run on the whole die at once.
+- rtl: the compare points that a proof does not settle (87 of 15,530
+  registers' next states) rest on 64 random runs of 20,000 cycles.
 - equiv and rtl compare only with scan_en and scan_mode at 0. The scan chains
   are checked by ``make scan-sim`` instead.
 - mutants: two control mutants of the default draw survive (18 of 20
@@ -42,8 +55,8 @@ What the checks leave out
   give the reasons that no test catches them.
 - Timing, power and IR drop at the SRAMs are estimates, since both SRAMs have
   typical-only views.
-- The Liberty views that go with the release are optimistic against the flat
-  block (runs/views-check-01.rst), so the chip must time the netlist and SPEF.
+- The Liberty views were read back in a wrapper against the flat block (144
+  group checks within 3 ps, largest difference 1.8 ps), not at a chip level.
 
 What goes with it
 -----------------
@@ -53,4 +66,4 @@ database (doc/integration.rst lists them). They are build results and are not
 committed. Release 2.1 keeps release 2.0's LEF, pins, pin order, outline,
 clock tree and the placement of every one of its cells, as the ECO's frozen
 check shows, so a chip floorplan made for release 2.0 takes it unchanged.
-Release 2.0 (runs/release-2.0.rst) is replaced.
+Release 2.0 (runs/release-2.0.rst) and route-06's database are replaced.

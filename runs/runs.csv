@@ -53,3 +53,7 @@ record-eco-01,2026-12-26,d4f66b5,signoff --record on the ECO configuration over 
 route-06,2026-12-26,215e791,make signoff from a clean clone: release 2.0 database rebuilt and signed off (SIGNOFF PASS),11.5,0.0,5.4,0,0,21666,61
 route-06-eco,2026-12-26,9fc2e5c,hold ECO on the route-06 release database after two stops of its script: 146 delay cells and 307 nets rerouted; views-check fails,10.8,0.0,10.7,0,0,21674,61
 release-2.1,2026-12-26,9fc2e5c,signoff --release on the ECO configuration over route-06's ECO database (SIGNOFF PASS),10.8,0.0,10.7,0,0,21674,61
+views-check-02,2026-12-26,432563f,Liberty views with the block's derates and early views read back on route-06's ECO database: 144 group checks within 3 ps (largest 1.9 ps),10.8,0.0,10.7,0,0,21674,61
+route-07,2026-12-26,432563f,one make signoff from a clean clone: release 2.0 database rebuilt and signed off (SIGNOFF PASS),7.8,0.0,5.3,0,0,21666,61
+route-07-eco,2026-12-26,432563f,hold ECO in the same make signoff: 142 delay cells and 300 nets rerouted; ECO configuration SIGNOFF PASS; every project check passes,7.5,0.0,10.7,0,0,21674,61
+release-2.1,2026-12-26,432563f,signoff --release on the ECO configuration over route-07's ECO database (SIGNOFF PASS); replaces the route-06 record,7.5,0.0,10.7,0,0,21674,61

@@ -8,9 +8,9 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of route-06 after the hold ECO: cells coloured by lane and shared logic, the ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-06-map.png)
+![Routed block of route-07 after the hold ECO: cells coloured by lane and shared logic, the ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-07-map.png)
 
-The picture is drawn from the hold ECO's eco.def of route-06 by
+The picture is drawn from the hold ECO's eco.def of route-07 by
 flow/layout_map.py. Each lane's cells have their own colour, the ECO's delay
 cells are the magenta squares (drawn larger than they are), the capture banks
 (B0 to B3) and pattern tables stand in the macro band above the lanes, the PHY
@@ -26,60 +26,59 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Sign-off of record: route-06 (SIGNOFF PASS for the release database and its ECO)
+### Sign-off of record: route-07 (SIGNOFF PASS for the release database and its ECO)
 
-Run route-06 is `make signoff` in a clean clone of commit 215e791, with an
-empty build folder. It rebuilt release 2.0's database, and `signoff run
-signoff/rangeley_eia.toml` on it gave **SIGNOFF PASS** (29 checks passed, hold
-at FF +5.4 ps). The hold ECO (eco/) then stopped twice on faults of its own
-script, and eco/hold.tcl was replaced in the clone by that of commit 9fc2e5c,
-the only file that differs. The ECO then ran to its end on the same release
-database, without any earlier stage run again. It added 146 delay cells, and
-on its database `make release` (`signoff run signoff/rangeley_eia_eco.toml
---release`) gave **SIGNOFF PASS** under the release bars (30 checks passed,
-frozen and the hold goal among them, hold at FF +10.7 ps), and the plain
-`signoff run` of the same configuration gave **SIGNOFF PASS** (30 checks passed). The project's own
-checks on the ECO's database: the floorplan check, the clock check on
-sign-off's SPEF, scan shift through all 16 chains and the four-state
-simulations of the synthesized and ECO netlists passed, and every view was
-written. The read-back of the Liberty views (`make views-check`) failed with
-107 differences beyond 3 ps, all optimistic, as on release 2.0's views
-(runs/route-06.rst, runs/route-06-excerpt.txt).
+Run route-07 is one `make signoff` in a clean clone of commit 432563f, with
+an empty build folder, which ended with exit status 0 after 3 hours 55
+minutes. It rebuilt release 2.0's database, and `signoff run
+signoff/rangeley_eia.toml` on it gave **SIGNOFF PASS** (29 checks passed,
+hold at FF +5.3 ps). The hold ECO (eco/) added 142 delay cells and routed the
+nets that it touched, without a stop, and `signoff run
+signoff/rangeley_eia_eco.toml` on its database gave **SIGNOFF PASS** (30
+checks passed, frozen and the 10 ps hold goal among them, hold at FF
++10.7 ps). The project's own checks on the ECO's database all passed: the
+floorplan check, the clock check on sign-off's SPEF, scan shift through all
+16 chains, the four-state simulations of the synthesized and ECO netlists,
+every hand-off view, and the read-back of the Liberty views (`make
+views-check`, 144 group checks within 3 ps). `make release` in the same clone
+gave **SIGNOFF PASS** under the release bars (30 checks passed)
+(runs/route-07.rst, runs/route-07-excerpt.txt).
 
-The figures below come from route-06, on the ECO's database unless the row
-says otherwise, at commit 9fc2e5c.
+The figures below come from route-07, on the ECO's database unless the row
+says otherwise, at commit 432563f.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-06 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-06 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | route-06 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-06 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-06 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-06 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 in the release database, 98,699 after the ECO | route-06 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-06 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-06 |
-| Setup at SS, all modes | no negative slack | +10.8 ps (gen4), +258.6 ps (gen3), +561.6 ps (shift); release database +11.5, +258.9, +562.5 ps | route-06 slack |
-| Hold margin, every mode and corner | at least 10 ps | +10.7 ps (at FF); release database +5.4 ps | route-06 ECO goals |
-| Hold, gen4 and gen3 | no negative slack | +10.7 ps at FF, +20.1 ps at TT, +31.3 ps at SS | route-06 slack |
-| Hold in shift | no negative slack | +10.7 ps at FF, +14.2 ps at TT, +15.3 ps at SS; output hold +29.1 ps at FF | route-06 slack, views |
-| ECO against the release database | logic, pins, pin order, outline, clock tree and placement unchanged | 146 cells added, none removed, resized or moved; 307 nets rerouted | route-06 frozen |
-| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.1 ps | route-06 electrical |
-| Port buffers | every port | all ports | route-06 electrical |
-| clk_dp insertion at SS | under 350 ps | 320.5 ps (gen4), 323.5 ps (gen3), 326.2 ps (shift) | make clock-check on route-06 |
-| clk_dp skew | 80 ps | 60.2 ps at SS, 54.3 ps at TT, 53.4 ps at FF | make clock-check on route-06 |
-| gen4 against gen3 at PHY registers | within 20 ps | 3.0 ps at SS | make clock-check on route-06 |
-| SLVT share | at most 32% | 15.2% | make clock-check on route-06 |
-| Clock pin slew at TT | at most 60 ps | 43.2 ps | route-06 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 28.7 ps (shift, bound 500 ps) | route-06 clocks |
-| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-06 ir |
-| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-06 rtl |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | route-06 |
-| Scan shift through every chain | all chains | 16 of 16 on the ECO's netlist | make scan-sim on route-06 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and ECO netlists | make xsim on route-06 |
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-07 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-07 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | route-07 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-07 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-07 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-07 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 in the release database, 98,695 after the ECO | route-07 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-07 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-07 |
+| Setup at SS, all modes | no negative slack | +7.5 ps (gen4), +257.9 ps (gen3), +562.6 ps (shift); release database +7.8, +258.1, +562.7 ps | route-07 slack |
+| Hold margin, every mode and corner | at least 10 ps | +10.7 ps (at FF); release database +5.3 ps | route-07 ECO goals |
+| Hold, gen4 and gen3 | no negative slack | +10.7 ps at FF, +20.1 ps at TT, +31.2 ps at SS | route-07 slack |
+| Hold in shift | no negative slack | +10.7 ps at FF, +14.1 ps at TT, +14.9 ps at SS; output hold +28.8 ps at FF | route-07 slack, views |
+| ECO against the release database | logic, pins, pin order, outline, clock tree and placement unchanged | 142 cells added, none removed, resized or moved; 300 nets rerouted | route-07 frozen |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 312.6 ps | route-07 electrical |
+| Port buffers | every port | all ports | route-07 electrical |
+| clk_dp insertion at SS | under 350 ps | 321.4 ps (gen4), 324.2 ps (gen3), 327.2 ps (shift) | make clock-check on route-07 |
+| clk_dp skew | 80 ps | 61.5 ps at SS, 55.5 ps at TT, 54.6 ps at FF | make clock-check on route-07 |
+| gen4 against gen3 at PHY registers | within 20 ps | 2.8 ps at SS | make clock-check on route-07 |
+| SLVT share | at most 32% | 15.2% | make clock-check on route-07 |
+| Clock pin slew at TT | at most 60 ps | 43.4 ps | route-07 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 28.6 ps (shift, bound 500 ps) | route-07 clocks |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-07 ir |
+| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-07 rtl |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows, and on four more draws of 80 (seeds 1 to 4); LVS passed (metal traced to pins, no device extraction in this kit) | route-07 |
+| Scan shift through every chain | all chains | 16 of 16 on the ECO's netlist | make scan-sim on route-07 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and ECO netlists | make xsim on route-07 |
+| Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.8 ps | make views-check on route-07 |
 
-What changed from route-05 (release 2.0) to route-06 (release 2.1):
+What changed from route-05 (release 2.0) to route-07 (release 2.1):
 
 - The specification now keeps 10 ps of hold margin in every mode and corner,
   for the 4 to 6 ps that flat chip timing reads worse than the block alone
@@ -88,23 +87,28 @@ What changed from route-05 (release 2.0) to route-06 (release 2.1):
   mode and corner, puts an HB1xp67 delay cell on every endpoint under 12 ps,
   places the new cells where nearby fill makes way with every other cell
   locked, and routes only the nets that it touched by incremental global and
-  detailed routing (runs/hold-eco-01.rst, runs/route-06.rst). Its own
+  detailed routing (runs/hold-eco-01.rst, runs/route-07.rst). Its own
   configuration, signoff/rangeley_eia_eco.toml, freezes logic, pins, pin
   order, outline, clock tree and placement against the release database and
   sets the hold goal. The RTL, constraints and flow of release 2.0 are
   unchanged, and `make signoff` rebuilds release 2.0's database first.
+- The Liberty views carry the block's derates, come as a late view for setup
+  and an early one (_min) for hold, and give each output its arrivals at the
+  constraints' load; `make views-check` reads them back within 3 ps of the
+  flat block (runs/views-check-02.rst). The views of release 2.0 failed that
+  check with 107 optimistic differences (runs/views-check-01.rst).
 
 ### Release 2.1
 
-Release 2.1 is the ECO's database of run route-06, with the scripts of commit
-9fc2e5c. `make release` (`signoff run signoff/rangeley_eia_eco.toml
---release`) on it gave **SIGNOFF PASS** with 30 checks passed, the ECO's
-frozen check and the 10 ps hold goal among them (runs/release-2.1.rst). It
-keeps release 2.0's LEF, pin order, outline, clock tree and placement, so a
-chip floorplan made for release 2.0 takes it unchanged. doc/integration.rst
-and the hand-off views, which `make views` writes from the ECO's database,
-describe release 2.1. Release 2.0 (route-05, runs/release-2.0.rst) is
-replaced.
+Release 2.1 is the ECO's database of run route-07, commit 432563f. `make
+release` (`signoff run signoff/rangeley_eia_eco.toml --release`) on it gave
+**SIGNOFF PASS** with 30 checks passed, the ECO's frozen check and the 10 ps
+hold goal among them (runs/release-2.1.rst). It keeps release 2.0's LEF, pin
+order, outline, clock tree and placement, so a chip floorplan made for
+release 2.0 takes it unchanged. doc/integration.rst and the hand-off views,
+which `make views` writes from the ECO's database, describe release 2.1.
+Release 2.0 (route-05, runs/release-2.0.rst) and route-06's ECO database,
+first recorded as release 2.1, are replaced.
 
 ### Closed and open
 
@@ -113,27 +117,24 @@ reference model, the RTL (frozen) with its testbench, coverage and mutants in
 CI, constraints for the three modes, the flow from synthesis through scan,
 clock tree, routing, ECO and GDS, the hold ECO on the routed release database
 with its own sign-off configuration, the hand-off views, the scan shift and
-four-state simulations, and sign-off: route-06 gives SIGNOFF PASS for the
-rebuilt release database and for the ECO's database under the release bars,
-with 10.7 ps of hold at FF against the 10 ps margin, and the project's clock
-check meets every target on the ECO's database.
+four-state simulations, the read-back of the Liberty views, and sign-off:
+route-07, one `make signoff` from a clean checkout, gives SIGNOFF PASS for
+the rebuilt release database and for the ECO's database, also under the
+release bars, with 10.7 ps of hold at FF against the 10 ps margin, and every
+check of the project's own passes on the ECO's database.
 
 Open, or known and left as it is:
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
-- route-06 did not run as one unbroken `make signoff`. The ECO stopped
-  twice on faults of its own script (a pin without an access point, then a
-  braced file name), each fixed and the ECO run again in the same build
-  folder. After the second stop `make signoff` was stopped, and the ECO, the release run, the project's checks and the ECO's plain sign-off ran as separate make targets in the same clone (runs/route-06.rst). One unbroken `make signoff` of the final scripts from a clean checkout has not been run.
 - The hold margin rests on one ECO pass. After it, hold at FF is
-  +10.7 ps against the 10 ps goal, since endpoints that the ECO leaves
-  alone can move by a ps or two when their drivers' nets are routed again
-  (runs/hold-eco-01.rst).
-- The flow repeats closely but not to the bit: route-04, route-05 and
-  route-06 agree in every report up to detailed routing, and differ after
-  it (release database hold at FF +4.8 ps in route-05, +5.4 ps in route-06,
-  runs/route-06.rst).
+  +10.7 ps against the 10 ps goal in route-06 and route-07 alike, since
+  endpoints that the ECO leaves alone can move by a ps or two when their
+  drivers' nets are routed again (runs/hold-eco-01.rst).
+- The flow repeats closely but not to the bit: route-04 to route-07 agree
+  in every report up to detailed routing, and differ after it (setup at SS
+  in gen4 on the release database +9.4 ps in route-05, +11.5 ps in route-06,
+  +7.8 ps in route-07; runs/route-07.rst).
 - The four-state simulation gives the clock mux flops and select_age, which
   have no reset by design, a known value whenever they would be unknown
   before 32 ns (doc/specification.rst, "Four-state reset simulation").
@@ -144,7 +145,7 @@ Open, or known and left as it is:
   route still route every net again. It works in the hold ECO, which opens
   it before its edits on the routed database. The ECO's detailed routing
   still walks the whole design (19 to 28 minutes, 35 GB).
-- The worst setup path (+10.8 ps at SS) is the register read from
+- The worst setup path (+7.5 ps at SS in route-07) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
 - Two control mutants of sign-off's default draw survive (18 of 20 caught,
@@ -160,11 +161,15 @@ Open, or known and left as it is:
   macro powers, so they are estimates.
 - The Liberty views have been read back only in a wrapper against the flat
   block (`make views-check`): all 111 constrained interface checks agree
-  within 1.9 ps on route-06's database (runs/views-check-02.rst). Each mode
+  within 1.8 ps on route-07's database and within 1.9 ps on route-06's
+  (runs/route-07.rst, runs/views-check-02.rst). Each mode
   and corner has a late view for setup and an early one (_min) for hold,
   both carrying the block's derates, so the chip must set the block cell's
   derate to 1.0 (doc/integration.rst). The check's 3 ps tolerance misses a
-  view written with the drivers kept at FF (1.9 to 2.9 ps off). No chip-level
+  view written with the drivers kept at FF (1.9 to 2.9 ps off). The SDF
+  behind the views gives each cell's conditional arcs one entry, their
+  extremes, which reads up to 0.94 ps pessimistic in shift against the flat
+  block, where case analysis leaves one arc of the clock mux. No chip-level
   timing with the views has run; the chip's sign-off should time the netlist
   and SPEF.
 
@@ -207,3 +212,7 @@ detailed routing), with 34 GB of memory at its peak. In route-06 the flow to
 the release database took 1 hour 35 minutes and its sign-off 21 minutes, the
 hold ECO 34 minutes (35.7 GB at its peak in detailed routing), the ECO's
 release sign-off 26 minutes and the project's checks and views 25 minutes.
+route-07, the whole `make signoff` with the ECO, took 3 hours 55 minutes on
+15 cores, its first half hour shared with other jobs: the flow 1 hour 55,
+the hold ECO 38 minutes, the two sign-offs 28 and 25 minutes, and the
+project's checks, with the views' SDF sessions, 28 minutes.
