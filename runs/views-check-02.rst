@@ -126,16 +126,21 @@ Bad views
 (VIEW_DRIVERS=keep), as in views-check-01. With the other changes its error
 is now 1.9 to 2.9 ps at FF, and ``make views-check`` on it passed (16 group
 checks within 3 ps): at FF the drivers add too little to show. The target now
-writes the view at SS, where the drivers are slower:
+writes the view at SS, where the drivers are slower. That view was written
+with the settings that the target now passes, by its rule for the view
+(``make <bad views>/lib/rangeley_eia_gen4_SS_min.lib VIEWS_DIR=<bad views>
+VIEW_CORNERS=SS VIEW_DRIVERS=keep``, beside copies of the abstract and the
+written SDC), before the target itself was changed; ``make views-bad`` as
+committed has not been run. It was then read with:
 
 .. code-block:: text
 
-   make views-bad
    make views-check VIEWS_DIR=build/views_bad VIEWS_CHECK_DIR=build/views_check_bad \
      LIBERTY_MODES=gen4 VIEW_CORNERS=SS
 
-That run ended with ``VIEWS CHECK FAIL: 10 differences`` and make's exit
-status 2; every constrained group but dp_resetn moved by 3.2 to 6.0 ps:
+That run ended with ``VIEWS CHECK FAIL: 10 differences``, and make stopped
+on the views-check rule with an error; every constrained group but
+dp_resetn moved by 3.2 to 6.0 ps:
 
 .. code-block:: text
 
@@ -144,6 +149,10 @@ status 2; every constrained group but dp_resetn moved by 3.2 to 6.0 ps:
    gen4_SS  phy_rx     hold   79.6       76.3       -3.3
    gen4_SS  phy_tx     setup  59.0       53.6       -5.5
    gen4_SS  phy_tx     hold   148.8      154.2      +5.3
+   gen4_SS  ahb_in     setup  1899.2     1903.6     +4.3
+   gen4_SS  ahb_in     hold   69.5       65.1       -4.4
+   gen4_SS  hresetn    setup  2055.1     2059.6     +4.5
+   gen4_SS  hresetn    hold   77.1       72.6       -4.5
    gen4_SS  ahb_out    setup  1218.2     1212.2     -6.0
    gen4_SS  ahb_out    hold   107.8      113.8      +6.0
    gen4_SS  dp_resetn  setup  1472.5     1471.2     -1.3  (within 3 ps)
