@@ -131,7 +131,7 @@ with the settings that the target now passes, by its rule for the view
 (``make <bad views>/lib/rangeley_eia_gen4_SS_min.lib VIEWS_DIR=<bad views>
 VIEW_CORNERS=SS VIEW_DRIVERS=keep``, beside copies of the abstract and the
 written SDC), before the target itself was changed; ``make views-bad`` as
-committed has not been run. It was then read with:
+committed had not been run yet (see below). It was then read with:
 
 .. code-block:: text
 
@@ -156,6 +156,19 @@ dp_resetn moved by 3.2 to 6.0 ps:
    gen4_SS  ahb_out    setup  1218.2     1212.2     -6.0
    gen4_SS  ahb_out    hold   107.8      113.8      +6.0
    gen4_SS  dp_resetn  setup  1472.5     1471.2     -1.3  (within 3 ps)
+
+The committed target was then run as it stands, on route-07's ECO database
+in route-07's clone (commit 432563f), after that run had ended:
+
+.. code-block:: text
+
+   make views-bad
+   make views-check VIEWS_DIR=build/views_bad VIEWS_CHECK_DIR=build/views_check_bad \
+     LIBERTY_MODES=gen4 VIEW_CORNERS=SS
+
+It took 4.5 minutes and ended with ``VIEWS CHECK FAIL: 10 differences`` and
+exit status 2, the same ten groups off by 3.2 to 6.2 ps (phy_rx setup 30.4
+ps in the view against 27.2 ps flat, ahb_out hold 114.7 against 108.5 ps).
 
 A view written with drivers at FF is therefore not caught by a 3 ps
 tolerance; that stays a known weakness of the check.
