@@ -2,6 +2,7 @@
 
 include flow/config.mk
 -include eco/eco.mk
+-include eco/spares.mk
 -include flow/signoff.mk
 -include flow/views.mk
 -include flow/sim.mk

@@ -7,7 +7,9 @@ changed as its fix says. A second review of the plan added the cases
 R-1 to R-5. The clocking plan with the clock mux at the sinks' centroid
 (specification, "Clock tree" and "Clock budgets") was reviewed from the
 requirements and that plan alone, which added C-1 to C-11. H-1 was added
-when the block's hold margin was set after release 2.0. A row's test is a bench run (``+test=NAME``), a flow run or one of
+when the block's hold margin was set after release 2.0. The spare cell plan
+(specification, "Spare cells") was read from the requirements and the
+specification alone, which added S-1 to S-5. A row's test is a bench run (``+test=NAME``), a flow run or one of
 the project's scripts. Findings that only a routed layout can show are open
 until that run exists.
 
@@ -271,3 +273,51 @@ until that run exists.
        (signoff/rangeley_eia_eco.toml): route-06, +10.7 ps at FF
        in every mode after 146 delay cells, against +5.4 ps on the rebuilt
        release database (runs/route-06.rst)
+   * - S-1
+     - Each group's flops joined the leaf net of its nearest scan register,
+       whatever its clock or gate. A two-stage synchronizer into hclk in the
+       north band could find only clk_dp flops within reach, and a group at a
+       channel mouth could land on a capture-write gate copy that runs only
+       while capture writes, already drives 16 registers, and arrives about
+       35 ps after a free leaf at SS.
+     - serious
+     - Flops join only free leaf nets (clknet_leaf_N_clk_dp,
+       clknet_leaf_N_hclk_root). Each group counts the clocks of the
+       registers in reach, flop0 takes the more common one and flop1 the
+       other where both are present. A register is served only by a group
+       with a flop on its own clock.
+     - spare check (free leaf and own-clock reach), on the spares database
+       of spares-01
+   * - S-2
+     - The register with enable fed QN straight back through the AO22, so
+       with the enable low it toggled every cycle, and it had no reset, so a
+       control register built from it stays unknown in four-state simulation.
+     - minor
+     - The value is stored inverted: D = NAND2(rst_n, AO22(en, d, en_n, QN)),
+       which fits one group, and a spare used for control takes the reset.
+     - specification, "Group content". Not simulated, since no fix uses it
+       yet
+   * - S-3
+     - Only the nearest group had a stated reach. A three-stage synchronizer
+       needs three flops, so two groups, and the second could lie 31 to
+       35.5 um away.
+     - minor
+     - The reach to a second complete group is stated (35 um) and checked.
+     - spare check, on the spares database of spares-01
+   * - S-4
+     - The middle of a 69.2 um channel is 34.6 um from either end, so the
+       text "served from the channel's ends" could not hold within 25 um.
+       The Manhattan figure also passes over banks that block M1 to M4.
+     - minor
+     - The text says where channel registers are served from (the gap
+       between the stacked pairs, the ends and beside the banks) and that a
+       wire round a bank can reach about 35 um or must cross it on M5 and M6.
+       The measure is kept, since the route of a fix is not known.
+     - specification, "Count and placement"
+   * - S-5
+     - 117 groups of 5.02 um of row are 158.6 um2, not the 174 um2 stated,
+       and two flop clock pins are 1.0 fF before any wire, not "about 1 fF
+       with its wire".
+     - minor
+     - Both figures are taken from the spares database.
+     - runs/spares-01.rst

@@ -1163,7 +1163,8 @@ their test enable on scan_en. The scan ports stand in the RTL with scan_out
 tied low until insertion. The clock mux's own flops stay off the chains.
 
 Fifteen chains hold the clk_dp flops, 1,008 to 1,015 each, and chain 7 holds
-the 233 flops of hclk. Each SDFH has only QN, so a chain inverts at every
+the 233 flops of hclk. The spare flops (see `Spare cells`_) are on no chain.
+Each SDFH has only QN, so a chain inverts at every
 flop and the stitch keeps track of the polarity. make scan-sim shifts a
 pattern through every chain of a netlist and compares each scan_out with the
 bit shifted in a chain length earlier.
@@ -1183,6 +1184,156 @@ show that they settle, since an unknown never resolves through them, so they
 take a known 0 or 1 at the start and again whenever they turn unknown before
 32 ns. After 32 ns a seeded flop must not turn unknown. The run is repeated
 from four starts (all 0, all 1 and two random ones), and each must pass.
+
+Spare cells
+-----------
+
+The base layers are made once for the chip, so a logic fix found after that
+must be made in metal alone. For that the block carries groups of spare cells
+through its standard-cell area from release 2.2 on. They are added by an ECO
+on the routed hold-ECO database (eco/spares.tcl), into room that fill held,
+with every existing cell where it was.
+
+Group content
+~~~~~~~~~~~~~
+
+A group holds what a typical late fix in this RTL needs, close together, so
+that one fix can take several of its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Typical use
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - holds every data input of the group
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - an inverted select, enable or reset, or a pair as a buffer
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     - a term of a control decode, or a synchronous reset
+   * - NOR2x1_ASAP7_75t_R
+     - 1
+     - a term of a control decode
+   * - XNOR2x2_ASAP7_75t_R
+     - 1
+     - a data bit flipped or compared (an XOR with one inverter)
+   * - AO21x1_ASAP7_75t_R
+     - 1
+     - an added term in a next-state or valid equation
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - a 2:1 select, with one inverter for the select
+   * - DFFHQNx1_ASAP7_75t_L
+     - 2
+     - a register stage, or a register with an enable
+
+A group is 11 cells and 5.02 um of row. The gates come in the flavour and
+drive that the logic uses most: 65% of the logic cells are R, and NAND2x1,
+NOR2x1, AO21x1, AO22x1, INVx1 and XNOR2x2 are each R in 78 to 96% of their
+uses (synthesis maps XOR to XNOR2x2). The flops are L like 15,162 of the
+block's 15,430 registers (the transmit port registers are SLVT). They are
+plain DFFHQN rather than scan flops, since a spare stays off the chains, and
+like SDFH they give only QN.
+
+A register with an enable and a synchronous reset fits in one group. It
+stores its value inverted, so that QN is the value: the AO22 selects d when
+en is high and QN when it is low, with an inverter giving en low, and a NAND2
+with the inverted reset drives D (D = NAND2(rst_n, AO22(en, d, en_n, QN))).
+A plain stage with reset is D = NAND2(rst_n, d). Control registers in this
+block are reset, so a spare register used for control takes the reset too,
+or the four-state reset simulation will see it unknown.
+
+Ties and clock pins
+~~~~~~~~~~~~~~~~~~~
+
+Each group has its own TIELOx1 on one net (spare_gNNN_low) that holds every
+data input of the group, 19 pins. Every output is left unconnected, so no
+spare is in the logic or on a scan chain. A fix lifts only the pins that it
+uses off that net, and no other group is touched. With one input held low, a
+NOR2 or an XNOR2 is an inverter and the AO21 and AO22 are AND gates, so one
+tie level serves every use.
+
+The flops are clocked now, so that a fix rewires only D and QN on signal
+layers. Routing a clock pin to a leaf net in metal after sign-off would move
+that leaf's arrivals when only spare gates are left to mend hold. Each group
+counts the clocks of the registers within their reach of its centre. Its
+flop0 joins the nearest free leaf net of the more common clock, and flop1 the
+nearest of the other one where both have registers in reach, else of the same
+clock. A free leaf net is one that a leaf buffer of the clk_dp or hclk tree
+drives (clknet_leaf_N_clk_dp, clknet_leaf_N_hclk_root), so it runs every
+cycle. A gate copy's net is never joined, since its registers stop with the
+gate and a copy may already drive its 16. A fix that needs a gated register
+uses the AO22 as the enable. The clock mux's own 14 flops run on clk_g4 and
+clk_g3 ahead of the mux, where no tree has a leaf, so a fix there can use a
+group's gates but not its flops.
+
+Clocking the flops now costs two sinks and their wire on each joined leaf,
+and a reroute of that net. The spares ECO therefore times every mode and
+corner again and mends hold where needed, the clock check runs on the spares
+database, and the spares' sign-off lists the spare flops as the one exception
+to the frozen logic and clock tree. The flops' D is tied low, so they hold a
+constant and draw only clock power.
+
+Every spare and every tie net is dont_touch. A later ECO finds them by name:
+cells ``spare_gNNN_ROLE`` (ROLE is tie, inv0, inv1, nand0, nand1, nor0,
+xnor0, ao21, ao22, flop0 or flop1) and nets ``spare_gNNN_low``. Fill put back
+around them is named FILLER_SPARE_.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The groups are spread by the registers they serve. A register is served when
+every cell of one complete group with a flop on the register's clock lies
+within 20 um of it (Manhattan, between cell centres). A fix then needs new
+wires of about 20 um at most from the register's logic to the spares. A fix
+that takes two groups finds the second within 35 um.
+
+Registers in the 6 um channels between SRAMs, and at their mouths, are served
+within 25 um. Such a channel holds about 1.1 um of fill a row, not enough for
+a group. Its registers are served by groups in the 2.04 um gap between the
+stacked bank pairs, at the channel's ends and beside the banks. The distance
+is Manhattan and can pass over a bank. The banks block M1 to M4, so a wire to
+a group beside a bank runs round it on M2 to M4 (up to about 35 um) or over
+it on M5 and M6. A register counts as one of these when two macros lie within
+7 um of it.
+
+The script places group centres on a lattice whose rows are 15.5 um apart
+(the 20 um reach less 4.5 um that a group's cells can spread from its
+centre), with points 31 um apart along a row and alternate rows shifted by
+half of that, so that no point of the core is farther than 15.5 um from a
+lattice point. Points with no register within reach are dropped. Each of the
+others moves to the nearest place whose clearing box (8 um by 5 rows) holds
+half as much fill again as a group, in spans that take at least an inverter,
+and spans for three flops. Registers that the move leaves out of reach get
+groups of their own, each at the place with room that serves most of them.
+The fill in each box is removed, the spares are legalized with every other
+cell locked, and the holes are filled again.
+
+SPARE_FIGURES
+
+What a metal-only fix can do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix may connect spares and existing cells in any way on the metal and via
+layers, cut tie wires, and reroute existing nets. With one or two nearby
+groups it can add a decode term, invert or gate a signal, flip or compare a
+data bit, put a 2:1 select on a net, or add a register stage or a register
+with an enable. It cannot add a cell that the groups don't hold, move, resize
+or swap the flavour of any cell (that changes the base layers), add a clock
+gate, clock a spare flop from another leaf, or put a new register on a scan
+chain, so a register taken from a spare is not scan-tested. Timing of the
+changed paths must be met again, and a fix on a path with little setup slack
+must use a spare near the path.
+
+The spare check (``make spares-check``, scripts/spare_check.py) reads the
+spares database and fails when a group is incomplete, a spare data input is
+not on its group's tie net, a flop's clock is not on a free leaf net, a tie
+net reaches another cell or a port, an output drives a net, a spare is not
+dont_touch, or a register is out of reach of a first or a second group.
 
 RTL structure
 -------------

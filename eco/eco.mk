@@ -5,6 +5,11 @@
 
 ECO_DIR   ?= build/eco
 ECO_START ?= $(BUILD_DIR)/final.odb
+
+# Names of the delay cells and of the fill put back around them, so that a
+# later pass on the same database gets names of its own
+export ECO_PREFIX      ?= eco_hold_
+export ECO_FILL_PREFIX ?= FILLER_ECO_
 ECO_MODES   = gen4 gen3 shift
 ECO_CORNERS = FF TT SS
 

@@ -3,6 +3,7 @@ source eco/timing.tcl
 load_mode $::env(ECO_SPEF)
 set target [expr {$::env(ECO_HOLD_TARGET) + $::env(ECO_HOLD_ALLOWANCE)}]
 set delay_cell $::env(ECO_DELAY_CELL)
+set prefix $::env(ECO_PREFIX)
 
 # Endpoints under the target
 # Every mode and corner counted its own (eco/count.tcl). An endpoint takes one
@@ -67,7 +68,7 @@ foreach endpoint $endpoints {
   set iterm [sta::sta_to_db_pin $pin]
   dict set touched [[$iterm getNet] getName] 1
   lassign [$iterm getAvgXY] found x y
-  set name eco_hold_$index
+  set name $prefix$index
   insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   dict set touched [[$iterm getNet] getName] 1
@@ -83,7 +84,7 @@ set window_x [ord::microns_to_dbu $::env(ECO_FILL_WINDOW)]
 set window_y [ord::microns_to_dbu 0.5]
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {[string match *eco_hold_* [$inst getName]]} {
+  if {[string match $prefix* [$inst getName]]} {
     lappend new_cells $inst
   }
 }
@@ -106,7 +107,7 @@ puts "eco: $removed fill cells removed around the new cells"
 
 set status {}
 foreach inst [$block getInsts] {
-  if {[string match *eco_hold_* [$inst getName]]} {
+  if {[string match $prefix* [$inst getName]]} {
     continue
   }
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -118,7 +119,7 @@ detailed_placement
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
-filler_placement -prefix FILLER_ECO_ $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_FILL_PREFIX) $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $eco/1_place.odb
@@ -144,6 +145,12 @@ close $file
 set file [open $eco/touched_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
+
+# A database with no short endpoint is passed on as it is
+if {![llength $new_cells]} {
+  write_db $eco/eco.odb
+  exit
+}
 
 # Routing of the touched nets
 # A net that lost a load keeps wires to that load's pin, so every touched net

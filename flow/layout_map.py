@@ -23,7 +23,8 @@ for path in lef_paths:
 # Buffers that repair and the port buffering add carry no module prefix, so
 # they get a group of their own rather than a lane's colour.
 groups = [
-    ("eco", re.compile(r"^(.*/)?eco_hold_"), 0xff00ff, "hold ECO delay cells"),
+    ("spare", re.compile(r"^spare_g"), 0xff0000, "spare cell groups"),
+    ("eco", re.compile(r"^(.*/)?(eco|spare)_hold_"), 0xff00ff, "hold ECO delay cells"),
     ("clock", re.compile(r"^(clkbuf|clkload|delaybuf|u_clock_mux/)"), 0x606060, "clock buffers and mux"),
     ("lane0", re.compile(r"^u_lane\[0\]/"), 0x4e79a7, "lane 0"),
     ("lane1", re.compile(r"^u_lane\[1\]/"), 0x59a14f, "lane 1"),
@@ -195,8 +196,9 @@ for name, master, box in components:
         continue
     key = next(key for key, pattern, *_ in groups if pattern.match(name))
     counts[key] += 1
-    # A delay cell is a few pixels wide, so it is drawn as a 1.5 um square.
-    if key == "eco":
+    # Delay cells and spares are a few pixels wide, so each is drawn as a
+    # 1.5 um square.
+    if key in ("eco", "spare"):
         box = pya.DBox(box.center().x - 0.75, box.center().y - 0.75, box.center().x + 0.75, box.center().y + 0.75)
     shapes(key).insert(box)
 
@@ -219,7 +221,8 @@ for name, x, y in pins:
     shapes(key).insert(box)
 
 # Legend under the die
-legend_order = ["lane0", "lane1", "lane2", "lane3", "shared", "buffers", "clock"] + (["eco"] if counts["eco"] else [])
+legend_order = ["lane0", "lane1", "lane2", "lane3", "shared", "buffers", "clock"]
+legend_order += [key for key in ("eco", "spare") if counts[key]]
 labels = {key: label for key, _, _, label in groups}
 entries = [(key, labels[key]) for key in legend_order]
 entries += [("macro", "capture banks B0 to B3, pattern table")]

@@ -85,13 +85,21 @@ SIGNOFF_OUT ?= build/signoff/rangeley_eia
 ECO_SIGNOFF_CONFIG ?= signoff/rangeley_eia_eco.toml
 ECO_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_eco
 
-.PHONY: signoff-release-database signoff-eco
+# The spares ECO then runs on the hold ECO's database and is signed off on a
+# third configuration, and the project's checks and the hand-off views take
+# the spares database.
+SPARES_SIGNOFF_CONFIG ?= signoff/rangeley_eia_spares.toml
+SPARES_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_spares
+
+.PHONY: signoff-release-database signoff-eco signoff-spares
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	$(MAKE) -j3 eco || status=1; \
 	$(MAKE) signoff-release-database || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -j3 spares || status=1; \
+	$(MAKE) signoff-spares || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
@@ -101,21 +109,25 @@ signoff-release-database:
 signoff-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
 
+signoff-spares:
+	signoff run $(SPARES_SIGNOFF_CONFIG) --out $(SPARES_SIGNOFF_OUT)
+
 # Release: the release bars on the database that make signoff left, where an
 # open item fails too
 RELEASE_OUT ?= build/signoff/release
 
 .PHONY: release
 release:
-	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(RELEASE_OUT)
+	signoff run $(SPARES_SIGNOFF_CONFIG) --release --out $(RELEASE_OUT)
 
 signoff-checks:
 	status=0; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) clock-check ODB=$(ECO_DIR)/eco.odb SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) scan-sim NETLIST=$(ECO_DIR)/eco.v || status=1; \
+	$(MAKE) spares-check-bad || status=1; \
+	$(MAKE) clock-check ODB=$(SPARES_DIR)/eco.odb SPEF_DIR=$(SPARES_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) scan-sim NETLIST=$(SPARES_DIR)/eco.v || status=1; \
 	$(MAKE) xsim || status=1; \
-	$(MAKE) xsim XSIM_NETLIST=$(ECO_DIR)/eco.v SIM_DIR=build/sim_final || status=1; \
+	$(MAKE) xsim XSIM_NETLIST=$(SPARES_DIR)/eco.v SIM_DIR=build/sim_final || status=1; \
 	$(MAKE) -j3 views || status=1; \
 	$(MAKE) -j3 views-check || status=1; \
 	exit $$status
@@ -138,6 +150,7 @@ ci-early: $(PLACED_ODB)
 
 ci: ci-model
 	signoff validate $(ECO_SIGNOFF_CONFIG)
+	signoff validate $(SPARES_SIGNOFF_CONFIG)
 	$(MAKE) -j2 ci-bench ci-flow-early
 
 .PHONY: ci-flow-early
