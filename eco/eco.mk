@@ -49,7 +49,7 @@ eco-count: $(call eco_files,count)
 
 # Delay cells, their placement and the routing of the nets they touch
 # Setup room is judged in gen4 at SS, the tightest mode and corner.
-$(ECO_DIR)/eco.odb: $(call eco_files,count) eco/hold.tcl eco/timing.tcl flow/load.tcl
+$(ECO_DIR)/eco.odb: $(call eco_files,count) eco/hold.tcl eco/timing.tcl eco/route.tcl flow/load.tcl
 	ECO_MODE=gen4 ECO_CORNER=SS ECO_DIR=$(ECO_DIR) ECO_ODB=$(ECO_START) ECO_SPEF=$(ECO_DIR)/start.spef \
 	  $(OPENROAD) eco/hold.tcl > $(ECO_DIR)/logs/hold.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/hold.log; exit 1; }
 	@grep '^eco:' $(ECO_DIR)/logs/hold.log

@@ -1,5 +1,6 @@
 # Hold ECO on the routed release database: delay cells at the short endpoints
 source eco/timing.tcl
+source eco/route.tcl
 load_mode $::env(ECO_SPEF)
 set target [expr {$::env(ECO_HOLD_TARGET) + $::env(ECO_HOLD_ALLOWANCE)}]
 set delay_cell $::env(ECO_DELAY_CELL)
@@ -84,7 +85,7 @@ set window_x [ord::microns_to_dbu $::env(ECO_FILL_WINDOW)]
 set window_y [ord::microns_to_dbu 0.5]
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {[string match $prefix* [$inst getName]]} {
+  if {[string match *$prefix* [$inst getName]]} {
     lappend new_cells $inst
   }
 }
@@ -107,7 +108,7 @@ puts "eco: $removed fill cells removed around the new cells"
 
 set status {}
 foreach inst [$block getInsts] {
-  if {[string match $prefix* [$inst getName]]} {
+  if {[string match *$prefix* [$inst getName]]} {
     continue
   }
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -164,29 +165,5 @@ foreach name [dict keys $touched] {
 global_route -end_incremental
 
 # Detailed routing
-# The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that the ECO did not touch and away from the new cells. The wires
-# of that pin's net are then destroyed as well and the routing runs again.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 1} {1} {incr attempt} {
-  set log $eco/logs/route_$attempt.log
-  if {![catch {tee -file $log [list detailed_route -output_drc $eco/route_drc.rpt -verbose 1]} message]} {
-    break
-  }
-  set file [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 3 || ![llength $pins]} {
-    error "eco: detailed routing stopped in attempt $attempt: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: no access point on $pin, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+route_eco $eco eco
 write_db $eco/eco.odb

@@ -26,15 +26,28 @@ export SPARE_CHANNEL_DISTANCE = 25
 export SPARE_SECOND_DISTANCE  = 35
 
 .PHONY: spares spares-check spares-check-bad
+# The spares took fill beside many registers, so the hold pass frees fill
+# farther from each delay cell than the first one did.
 spares: $(SPARES_DIR)/spares.odb
 	$(MAKE) eco ECO_DIR=$(SPARES_DIR) ECO_START=$(SPARES_DIR)/spares.odb \
-	  ECO_PREFIX=spare_hold_ ECO_FILL_PREFIX=FILLER_SPARE_HOLD_
+	  ECO_PREFIX=spare_hold_ ECO_FILL_PREFIX=FILLER_SPARE_HOLD_ ECO_FILL_WINDOW=6
+	$(MAKE) spares-power
 
-$(SPARES_DIR)/spares.odb: $(SPARES_START) eco/spares.tcl flow/load.tcl
+$(SPARES_DIR)/spares.odb: $(SPARES_START) eco/spares.tcl eco/route.tcl scripts/spare_crossings.py flow/load.tcl
 	@mkdir -p $(SPARES_DIR)/logs
 	SPARES_START=$(SPARES_START) SPARES_DIR=$(SPARES_DIR) $(OPENROAD) eco/spares.tcl > $(SPARES_DIR)/logs/spares.log 2>&1 \
 	  || { tail -n 20 $(SPARES_DIR)/logs/spares.log; exit 1; }
 	@grep '^spares:' $(SPARES_DIR)/logs/spares.log
+
+# Leakage and flop clock power of the spares at TT and SS
+.PHONY: spares-power
+spares-power: $(SPARES_DIR)/power_TT.txt $(SPARES_DIR)/power_SS.txt
+
+$(SPARES_DIR)/power_%.txt: $(SPARES_DIR)/eco.odb eco/spares_power.tcl eco/timing.tcl
+	ECO_MODE=gen4 ECO_CORNER=$* ECO_DIR=$(SPARES_DIR) ECO_ODB=$(SPARES_DIR)/eco.odb ECO_SPEF=$(SPARES_DIR)/eco.spef \
+	  SPARES_POWER_OUT=$@ $(OPENROAD) eco/spares_power.tcl > $(SPARES_DIR)/logs/power_$*.log 2>&1 \
+	  || { tail -n 20 $(SPARES_DIR)/logs/power_$*.log; exit 1; }
+	@cat $@
 
 # Groups, ties and reach on the final spares database
 spares-check:
@@ -57,7 +70,7 @@ SPARES_TRIAL_DIR ?= build/spares_trial
 export TRIAL_SETUP_FLOOR = 200
 
 .PHONY: spares-trial
-$(SPARES_TRIAL_DIR)/trial.odb: $(SPARES_DIR)/eco.odb $(SPARES_DIR)/eco.spef eco/spares_trial.tcl eco/timing.tcl
+$(SPARES_TRIAL_DIR)/trial.odb: $(SPARES_DIR)/eco.odb $(SPARES_DIR)/eco.spef eco/spares_trial.tcl eco/timing.tcl eco/route.tcl
 	@mkdir -p $(SPARES_TRIAL_DIR)/logs
 	ECO_MODE=gen4 ECO_CORNER=SS ECO_DIR=$(SPARES_TRIAL_DIR) ECO_ODB=$(SPARES_DIR)/eco.odb ECO_SPEF=$(SPARES_DIR)/eco.spef \
 	  TRIAL_DIR=$(SPARES_TRIAL_DIR) $(OPENROAD) eco/spares_trial.tcl > $(SPARES_TRIAL_DIR)/logs/trial.log 2>&1 \

@@ -1,5 +1,6 @@
 # Spare cell groups in the fill of the hold ECO's routed database
 source flow/load.tcl
+source eco/route.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty $lib
@@ -429,6 +430,23 @@ foreach net [$block getNets] {
 }
 write_db $dir/placed_only.odb
 
+# Nets over the spares
+# Wires that were routed over fill now run over the spares' pins and
+# obstructions on M1 and M2, and the router mends only the nets that it
+# routes, so each such net is routed again.
+exec openroad -python -no_splash -exit scripts/spare_crossings.py --db $dir/placed_only.odb \
+  --out $dir/crossing_nets.txt >@ stdout 2>@ stderr
+set file [open $dir/crossing_nets.txt]
+set crossing [split [string trim [read $file]] \n]
+close $file
+foreach name $crossing {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "spares: [llength $crossing] nets over the spares routed again"
+
 # Routing of the tie nets and the leaf nets that the flops joined
 foreach name [dict keys $clock_nets] {
   set net [$block findNet $name]
@@ -444,6 +462,5 @@ global_route -end_incremental
 if {[info exists ::env(SPARES_SKIP_ROUTE)]} {
   exit
 }
-set_thread_count $::env(ROUTE_THREADS)
-tee -file $dir/logs/spares_route.log [list detailed_route -output_drc $dir/spares_drc.rpt -verbose 1]
+route_eco $dir spares
 write_db $dir/spares.odb

@@ -1,6 +1,7 @@
 # Metal-only change on a copy of the spares database: one group's inverter
 # pair put ahead of a register's D pin, which keeps the function
 source eco/timing.tcl
+source eco/route.tcl
 load_mode $::env(ECO_SPEF)
 set trial $::env(TRIAL_DIR)
 file mkdir $trial/logs
@@ -83,8 +84,7 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
-tee -file $trial/logs/route.log [list detailed_route -output_drc $trial/route_drc.rpt -verbose 1]
+route_eco $trial trial
 puts "trial: detailed routing took [expr {[clock seconds] - $start}] s"
 write_db $trial/trial.odb
