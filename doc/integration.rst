@@ -11,21 +11,22 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is release 2.1, the database of the hold ECO in run route-07. That run is
-one ``make signoff`` of commit 432563f in a clean checkout, which ran to its
-end without a stop (see `Hold margin and the ECO`_). It rebuilt release
-2.0's database, which gave SIGNOFF PASS, and added 142 delay cells to it, and
-the ECO's database gave SIGNOFF PASS in gen4, gen3 and shift on its own
-configuration, also under the release bars (see
-`Sign-off`_). Release 2.1 keeps release 2.0's outline, LEF, pins and pin
-order, clock tree and the placement of every cell, so a chip floorplan made
-for release 2.0 takes it unchanged.
+chip is release 2.2, the spares database of run spares-01: release 2.1 (the
+hold ECO's database of run route-07) with 117 groups of spare cells added in
+fill and a second hold pass (see `Spare cells and metal-only changes`_). It
+keeps release 2.0's outline, LEF, pins and pin order and the place of every
+earlier cell, so a chip floorplan made for release 2.0 takes it unchanged.
+Release 2.1 came from one ``make signoff`` of commit 432563f in a clean
+checkout (see `Hold margin and the ECO`_). The spares ECO ran on that
+database in a later clone, and the one ``make signoff`` that rebuilds all
+three databases has not been run yet (see `Sign-off`_).
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the hold ECO's database
-(build/eco/eco.odb, see `Hold margin and the ECO`_) into build/views.
+``make views`` writes every view from the spares database
+(build/spares/eco.odb, see `Spare cells and metal-only changes`_) into
+build/views.
 Each Liberty view and each timing report is written in an OpenROAD session of
 its own, with one corner loaded, on sign-off's own SPEF of that corner.
 
@@ -428,29 +429,29 @@ SS and every figure of the shift mode.
      - gen3 hold FF
      - Run
    * - phy_rx inputs
-     - 27.2
-     - 59.1
-     - 257.9
-     - 57.5
-     - route-07
+     - 27.5
+     - 58.1
+     - 258.5
+     - 56.4
+     - spares-01
    * - phy_tx outputs
-     - 59.3
-     - 42.9
-     - 284.3
-     - 44.5
-     - route-07
+     - 58.8
+     - 43.7
+     - 283.3
+     - 45.4
+     - spares-01
    * - AHB-Lite inputs
-     - 1,901.1
-     - 22.2
-     - 1,901.1
-     - 22.2
-     - route-07
+     - 1,901.5
+     - 23.1
+     - 1,901.5
+     - 23.1
+     - spares-01
    * - AHB-Lite outputs, trig_out
-     - 1,217.6
-     - 52.8
-     - 1,217.6
-     - 52.8
-     - route-07
+     - 1,217.2
+     - 51.8
+     - 1,217.2
+     - 51.8
+     - spares-01
 
 All figures are in ps. Paths from the capture banks to ahb_hrdata rest on the
 SRAMs' typical view (see `SRAM views`_).
@@ -670,20 +671,57 @@ checks that logic, pins, pin order, outline, clock tree and placement are as
 in the release database, and holds hold_slack_ns to at least 10 ps. In
 route-07 the ECO added 142 cells, removed, moved or resized none, and
 rerouted 300 nets (146 and 307 in route-06, whose detailed routing differed).
+The spares ECO runs the same procedure once more on its own database, which
+in spares-01 added 12 delay cells and left 11.6 ps of hold at FF.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.2 the block carries 117 groups of spare cells for logic fixes
+after the base layers are made (specification, "Spare cells"). They went in
+by an ECO on release 2.1's routed database, into room that fill held, so the
+LEF, the pins and pin order, the outline and the place of every earlier cell
+are those of release 2.1 and release 2.0. A chip floorplan made for release
+2.0 takes release 2.2 unchanged. The spares ECO rerouted the tie nets, the
+leaf clock nets that the spare flops joined and the nets of its own hold
+repair (see `Sign-off`_ for the figures).
+
+A metal-only change to the block is made as a scripted ECO on the spares
+database, as eco/spares_trial.tcl does for its trial:
+
+1. Find the spares by name (cells ``spare_gNNN_ROLE``, tie nets
+   ``spare_gNNN_low``) and choose a group within reach of the logic that
+   changes. Clear dont_touch on the cells and tie net that the change uses,
+   since odb refuses any connection to them, and set it again after.
+2. Open incremental global routing before the edits, lift the used pins off
+   the tie net, connect them, destroy the wires of every net whose pins
+   changed, close the incremental routing and run detailed routing.
+3. Run the block's sign-off with a configuration whose [frozen] table keeps
+   ``base_layers``, ``pins`` and ``outline`` against the spares database.
+   base_layers passes only when every cell, fill included, is where it was,
+   so the change is metal and vias alone. equiv then proves the netlist
+   against the new RTL's synthesis, and every other check runs as for a
+   release.
+
+A spare flop is already clocked from a free leaf net of its region's clock,
+so a change rewires only its D and QN. A change cannot add a cell that the
+groups don't hold, resize or swap the flavour of a cell, or put a new
+register on a scan chain, and the chip's timing of paths through the block's
+pins must be run again if it touches a port path.
 
 Sign-off
 --------
 
-Run route-07 signed off both databases in one ``make signoff``. Release
-2.0's database, rebuilt by the main flow, gave SIGNOFF PASS with 29 checks
-passed on signoff/rangeley_eia.toml. The ECO's database gave SIGNOFF PASS
-with 30 checks passed on signoff/rangeley_eia_eco.toml, frozen and the hold
-goal included, and ``make release`` on it applied the release bars and gave
-SIGNOFF PASS with 30 checks passed (runs/release-2.1.rst). The project's own
-checks on the ECO's database all passed: the floorplan check, the clock check
-with the figures below, scan shift through all 16 chains of the ECO's
-netlist, the four-state reset simulations of the synthesized and ECO
-netlists, and the read-back of the Liberty views (see `Hand-off views`_).
+Run spares-01 signed off the spares database, release 2.2, on
+signoff/rangeley_eia_spares.toml: SIGNOFF PASS with 29 checks passed, frozen
+against release 2.1 and the 10 ps hold goal among them. RELEASE_LINE The
+project's own checks on the spares database all passed: the spare check, the
+floorplan check, the clock check with the figures below, scan shift through
+all 16 chains of the spares netlist, the four-state reset simulations of the
+synthesized and spares netlists, and the read-back of the Liberty views (see
+`Hand-off views`_). Release 2.1's two databases were signed off in route-07's
+one ``make signoff`` of commit 432563f (runs/route-07.rst). The one ``make
+signoff`` that rebuilds all three databases in a row has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -693,24 +731,24 @@ netlists, and the read-back of the Liberty views (see `Hand-off views`_).
      - Limit
      - Run
    * - clk_dp insertion at SS, latest register
-     - 321.4 ps (gen4), 324.2 ps (gen3), 327.2 ps (shift)
+     - 322.4 ps (gen4), 325.7 ps (gen3), 327.9 ps (shift)
      - under 350 ps
-     - route-07
+     - spares-01
    * - clk_dp skew
-     - 61.5 ps at SS, 55.5 ps at TT, 54.6 ps at FF
+     - 62.2 ps at SS, 56.2 ps at TT, 55.3 ps at FF
      - 80 ps
-     - route-07
+     - spares-01
    * - PHY port registers, gen4 against gen3, mean late arrival at SS
-     - 275.9 against 278.7 ps
+     - 276.5 against 279.8 ps
      - within 20 ps
-     - route-07
+     - spares-01
    * - SLVT cells
-     - 15.2% (14,989 of 98,695)
+     - 15.0% (14,989 of 99,994)
      - at most 32%
-     - route-07
+     - spares-01
 
 The margins of the layout that goes to the chip, from sign-off's slack and
-electrical checks of the ECO's database in route-07:
+electrical checks of the spares database in spares-01:
 
 .. list-table::
    :header-rows: 1
@@ -719,38 +757,38 @@ electrical checks of the ECO's database in route-07:
      - Value
      - Run
    * - setup at SS, gen4 / gen3 / shift
-     - +7.5 / +257.9 / +562.6 ps
-     - route-07
+     - +7.8 / +258.5 / +562.4 ps
+     - spares-01
    * - hold in gen4 and gen3, FF / TT / SS
-     - +10.7 / +20.1 / +31.2 ps
-     - route-07
+     - +11.6 / +19.7 / +31.2 ps
+     - spares-01
    * - hold in shift, FF / TT / SS
-     - +10.7 / +14.1 / +14.9 ps
-     - route-07
+     - +11.6 / +16.1 / +22.3 ps
+     - spares-01
    * - signal slew at SS
-     - 0 pins over 320 ps, worst 312.6 ps
-     - route-07
+     - 0 pins over 320 ps, worst 312.7 ps
+     - spares-01
    * - clock pin slew at TT
-     - 43.4 ps, against 60 ps
-     - route-07
+     - 43.2 ps, against 60 ps
+     - spares-01
 
 The worst setup path at SS in gen4 is inside the block, from the shared access
 logic's address register to a lane's response data. Figures elsewhere in
-these notes that name route-05 come from release 2.0's layout. The ECO keeps
+these notes that name route-05 come from release 2.0's layout. The ECOs keep
 that layout's pins, clock tree and placement, so they were not measured
 again.
 
-Release 2.0 and release 1.0 are replaced by release 2.1, and neither should
-be used.
+Releases 2.1, 2.0 and 1.0 are replaced by release 2.2, and none should be
+used.
 
 What was run
 ~~~~~~~~~~~~
 
-``make views`` ran at the end of route-07 on the ECO's database with the SPEF
-of its sign-off, and every view in the first table was written. Its timing
-reports agree with sign-off's slack figures (7.5 ps of setup in gen4 at SS,
-10.7 ps of hold at FF). runs/views-excerpt-route-07.txt holds the timing
-reports' summaries, and those of route-01, route-02, route-05 and route-06
+``make views`` ran in spares-01 on the spares database with the SPEF of its
+sign-off, and every view in the first table was written. Its timing reports
+agree with sign-off's slack figures (7.8 ps of setup in gen4 at SS, 11.6 ps
+of hold at FF). runs/views-excerpt-spares-01.txt holds the timing reports'
+summaries, and those of route-01, route-02, route-05, route-06 and route-07
 are kept beside it. The timing models have been read back only in the
 wrapper of ``make views-check``, not at a chip level, the abstract has not
 been placed in a chip floorplan, and flat timing of a chip with the block has

@@ -1276,7 +1276,9 @@ and a reroute of that net. The spares ECO therefore times every mode and
 corner again and mends hold where needed, the clock check runs on the spares
 database, and the spares' sign-off lists the spare flops as the one exception
 to the frozen logic and clock tree. The flops' D is tied low, so they hold a
-constant and draw only clock power.
+constant and draw only clock power. Sign-off's structure, frozen,
+constrained, clocks, equiv and gatesim checks were run on a database with
+three such groups before all were built, and passed (runs/spares-01.rst).
 
 Every spare and every tie net is dont_touch. A later ECO finds them by name:
 cells ``spare_gNNN_ROLE`` (ROLE is tie, inv0, inv1, nand0, nand1, nor0,
@@ -1311,9 +1313,56 @@ half as much fill again as a group, in spans that take at least an inverter,
 and spans for three flops. Registers that the move leaves out of reach get
 groups of their own, each at the place with room that serves most of them.
 The fill in each box is removed, the spares are legalized with every other
-cell locked, and the holes are filled again.
+cell locked, and the holes are filled again. Wires that had been routed over
+the fill now cross the spares' M1 and M2 shapes, so every net with a wire or
+via over a spare is routed again with the tie nets and the joined leaf nets
+(scripts/spare_crossings.py).
 
-SPARE_FIGURES
+In run spares-01, on release 2.1's database, this gave 117 groups: 74 from
+the lattice and 43 for registers that the lattice left out of reach. That is
+1,287 cells, 1.3% of the 98,715 cells before them, and 158.6 um2, taken from
+the 12,742 um2 of fill and decap (decap fell by 160 um2, 1.4%). The flops
+joined 123 leaf nets, 6 groups having a flop on each clock. Every register
+is within 18.9 um of a complete group on its clock in the open area and
+within 24.3 um in the channels, and within 33.0 um of a second group. By
+region, counting the groups nearest to each region's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (each lane)
+     - Registers
+     - Groups nearest, lanes 0 to 3
+   * - datapath (decode, correction, gearboxes, encode)
+     - 1,793
+     - 27, 24, 25, 20
+   * - codeword aligner
+     - 266
+     - 15, 18, 12, 11
+   * - injector
+     - 505
+     - 16, 17, 16, 10
+   * - capture control and capture read
+     - 428
+     - 12, 12, 13, 12
+   * - match units
+     - 326
+     - 6, 8, 8, 5
+   * - counters and trigger index
+     - 291
+     - 6, 7, 8, 5
+   * - lane registers
+     - 125
+     - 9, 10, 11, 8
+
+The shared logic (AHB-Lite slave, hclk and datapath registers, access
+request and response, trigger sequencer and clock mux) holds 501 registers,
+and 10 groups are nearest to them. A group can be nearest to registers of
+several regions, so the columns add up to more than 117.
+
+The spares leak 0.62 uW at TT and 6.0 uW at SS (0.02% and 0.14% of the
+block's leakage), and the flops' clock pins draw 0.12 mW at TT and 0.10 mW at
+SS (eco/spares_power.tcl, without activity, in spares-01).
 
 What a metal-only fix can do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

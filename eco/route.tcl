@@ -1,12 +1,13 @@
 # Detailed routing of an ECO on a routed database
 # The router can stop on a pin that it finds no access point for (DRT-1231),
 # on a net that the ECO did not touch, beside a new cell. The wires of that
-# pin's net are then destroyed as well and the routing runs again.
+# pin's net are then destroyed as well and the routing runs again. Each
+# attempt has its own log, named by the ECO.
 proc route_eco {dir tag} {
   set block [ord::get_db_block]
   set_thread_count $::env(ROUTE_THREADS)
   for {set attempt 1} {1} {incr attempt} {
-    set log $dir/logs/route_$attempt.log
+    set log $dir/logs/${tag}_route_$attempt.log
     if {![catch {tee -file $log [list detailed_route -output_drc $dir/route_drc.rpt -verbose 1]} message]} {
       return
     }

@@ -29,3 +29,18 @@ rangeley_eia_eco,setup_slack_ns,0.009865
 rangeley_eia_eco,synth_cells,87277
 rangeley_eia_eco,timed_endpoints,98808
 rangeley_eia_eco,wire_length_um,517242
+rangeley_eia_spares,bench_lane_gbps,49.494
+rangeley_eia_spares,bench_latency_cycles,11
+rangeley_eia_spares,cell_area_um2,14313.6
+rangeley_eia_spares,core_area_um2,35411.9
+rangeley_eia_spares,die_area_um2,37100.9
+rangeley_eia_spares,excepted_endpoints,596
+rangeley_eia_spares,exceptions,44
+rangeley_eia_spares,hold_slack_ns,0.01164
+rangeley_eia_spares,max_delays_ns,2.48889
+rangeley_eia_spares,period_ns,0.888889
+rangeley_eia_spares,power_mw,161.23
+rangeley_eia_spares,setup_slack_ns,0.007841
+rangeley_eia_spares,synth_cells,87277
+rangeley_eia_spares,timed_endpoints,98808
+rangeley_eia_spares,wire_length_um,518428

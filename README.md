@@ -8,15 +8,16 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of route-07 after the hold ECO: cells coloured by lane and shared logic, the ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-07-map.png)
+![Routed block of release 2.2 (run spares-01): cells coloured by lane and shared logic, the spare cell groups in red, the hold ECO's delay cells in magenta, macros, pins and the top clock levels](runs/spares-01-map.png)
 
-The picture is drawn from the hold ECO's eco.def of route-07 by
-flow/layout_map.py. Each lane's cells have their own colour, the ECO's delay
-cells are the magenta squares (drawn larger than they are), the capture banks
-(B0 to B3) and pattern tables stand in the macro band above the lanes, the PHY
-pins run along the south edge and AHB-Lite, reset and scan along the north
-edge, and the black lines are clk_dp from the clock mux at the die's centre
-down to the third buffer level.
+The picture is drawn from the spares database's eco.def of run spares-01 by
+flow/layout_map.py. Each lane's cells have their own colour, the 117 spare
+cell groups are the red marks and the delay cells of both hold passes the
+magenta squares (both drawn larger than they are), the capture banks (B0 to
+B3) and pattern tables stand in the macro band above the lanes, the PHY pins
+run along the south edge and AHB-Lite, reset and scan along the north edge,
+and the black lines are clk_dp from the clock mux at the die's centre down to
+the third buffer level.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -26,89 +27,90 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Sign-off of record: route-07 (SIGNOFF PASS for the release database and its ECO)
+### Release 2.2: spare cells (run spares-01, SIGNOFF PASS)
 
-Run route-07 is one `make signoff` in a clean clone of commit 432563f, with
-an empty build folder, which ended with exit status 0 after 3 hours 55
-minutes. It rebuilt release 2.0's database, and `signoff run
-signoff/rangeley_eia.toml` on it gave **SIGNOFF PASS** (29 checks passed,
-hold at FF +5.3 ps). The hold ECO (eco/) added 142 delay cells and routed the
-nets that it touched, without a stop, and `signoff run
-signoff/rangeley_eia_eco.toml` on its database gave **SIGNOFF PASS** (30
-checks passed, frozen and the 10 ps hold goal among them, hold at FF
-+10.7 ps). The project's own checks on the ECO's database all passed: the
-floorplan check, the clock check on sign-off's SPEF, scan shift through all
-16 chains, the four-state simulations of the synthesized and ECO netlists,
-every hand-off view, and the read-back of the Liberty views (`make
-views-check`, 144 group checks within 3 ps). `make release` in the same clone
-gave **SIGNOFF PASS** under the release bars (30 checks passed)
-(runs/route-07.rst, runs/route-07-excerpt.txt).
+Release 2.2 is release 2.1 with 117 groups of spare cells for metal-only
+fixes (doc/specification.rst, "Spare cells"). Run spares-01 ran the spares
+ECO (`make spares`) on route-07's hold-ECO database, which is release 2.1, in
+a clone of commit ea98999 whose build folder held route-07's flow and hold-ECO
+results, so make started at the spares. The ECO placed 1,287 cells in fill
+with every earlier cell locked, clocked the spare flops from 123 free leaf
+nets, routed the tie nets, those leaf nets and the 1,500 nets whose wires ran
+over the spares, and then ran the hold ECO's procedure again, which added
+12 delay cells. `signoff run signoff/rangeley_eia_spares.toml` gave
+**SIGNOFF PASS** (29 checks passed, frozen against release 2.1 and the 10 ps
+hold goal among them, hold at FF +11.6 ps) and RELEASE_RESULT. The project's
+own checks all passed on the spares database: the spare check (and its
+failure with one group left out), the floorplan check, the clock check,
+scan shift through all 16 chains, the four-state simulations, every hand-off
+view and their read-back (runs/spares-01.rst). TRIAL_RESULT
 
-The figures below come from route-07, on the ECO's database unless the row
-says otherwise, at commit 432563f.
+The one `make signoff` from a clean checkout that rebuilds release 2.0's
+database, the hold ECO and the spares ECO in a row has not run yet. It is
+the next run of record.
+
+The figures below come from spares-01's sign-off of the spares database, at
+commit ea98999, unless the row says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-07 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-07 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | route-07 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-07 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-07 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-07 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,553 in the release database, 98,695 after the ECO | route-07 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-07 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.2% routed | route-07 |
-| Setup at SS, all modes | no negative slack | +7.5 ps (gen4), +257.9 ps (gen3), +562.6 ps (shift); release database +7.8, +258.1, +562.7 ps | route-07 slack |
-| Hold margin, every mode and corner | at least 10 ps | +10.7 ps (at FF); release database +5.3 ps | route-07 ECO goals |
-| Hold, gen4 and gen3 | no negative slack | +10.7 ps at FF, +20.1 ps at TT, +31.2 ps at SS | route-07 slack |
-| Hold in shift | no negative slack | +10.7 ps at FF, +14.1 ps at TT, +14.9 ps at SS; output hold +28.8 ps at FF | route-07 slack, views |
-| ECO against the release database | logic, pins, pin order, outline, clock tree and placement unchanged | 142 cells added, none removed, resized or moved; 300 nets rerouted | route-07 frozen |
-| Signal slew at SS | at most 320 ps | 0 pins over, worst 312.6 ps | route-07 electrical |
-| Port buffers | every port | all ports | route-07 electrical |
-| clk_dp insertion at SS | under 350 ps | 321.4 ps (gen4), 324.2 ps (gen3), 327.2 ps (shift) | make clock-check on route-07 |
-| clk_dp skew | 80 ps | 61.5 ps at SS, 55.5 ps at TT, 54.6 ps at FF | make clock-check on route-07 |
-| gen4 against gen3 at PHY registers | within 20 ps | 2.8 ps at SS | make clock-check on route-07 |
-| SLVT share | at most 32% | 15.2% | make clock-check on route-07 |
-| Clock pin slew at TT | at most 60 ps | 43.4 ps | route-07 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.5 ps (gen4), 28.6 ps (shift, bound 500 ps) | route-07 clocks |
-| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 160.8 mW (estimates: typical-only SRAM views) | route-07 ir |
-| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-07 rtl |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows, and on four more draws of 80 (seeds 1 to 4); LVS passed (metal traced to pins, no device extraction in this kit) | route-07 |
-| Scan shift through every chain | all chains | 16 of 16 on the ECO's netlist | make scan-sim on route-07 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and ECO netlists | make xsim on route-07 |
-| Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.8 ps | make views-check on route-07 |
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | spares-01 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | spares-01 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | spares-01 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | spares-01 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | spares-01 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | spares-01 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,695 in release 2.1, 99,994 with the spares | spares-01 |
+| Spare cells | groups of about ten, 1 to 2% of the cells, every register within about 20 um of a complete group | 117 groups of 11, 1,287 cells (1.3%), registers within 18.9 um (24.3 um in the SRAM channels, limit 25) and a second group within 33.0 um | make spares-check on spares-01 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | spares-01 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.7% routed | spares-01 |
+| Setup at SS, all modes | no negative slack | +7.8 ps (gen4), +258.5 ps (gen3), +562.4 ps (shift); release 2.1 +7.5, +257.9, +562.6 ps | spares-01 slack |
+| Hold margin, every mode and corner | at least 10 ps | +11.6 ps (at FF); release 2.1 +10.7 ps | spares-01 goals |
+| Hold, gen4 and gen3 | no negative slack | +11.6 ps at FF, +19.7 ps at TT, +31.2 ps at SS | spares-01 slack |
+| Hold in shift | no negative slack | +11.6 ps at FF, +16.1 ps at TT, +22.3 ps at SS | spares-01 slack |
+| Spares ECO against release 2.1 | logic, pins, pin order, outline, clock tree and placement unchanged, the spare flops excepted | 1,299 cells added (1,287 spares, 12 delay cells), none removed, resized or moved; 1,551 nets rerouted; 234 spare flops excepted | spares-01 frozen |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 312.7 ps | spares-01 electrical |
+| Port buffers | every port | all ports | spares-01 electrical |
+| clk_dp insertion at SS | under 350 ps | 322.4 ps (gen4), 325.7 ps (gen3), 327.9 ps (shift) | make clock-check on spares-01 |
+| clk_dp skew | 80 ps | 62.2 ps at SS, 56.2 ps at TT, 55.3 ps at FF | make clock-check on spares-01 |
+| gen4 against gen3 at PHY registers | within 20 ps | 3.3 ps at SS | make clock-check on spares-01 |
+| SLVT share | at most 32% | 15.0% | make clock-check on spares-01 |
+| Clock pin slew at TT | at most 60 ps | 43.2 ps | spares-01 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.3 ps (gen4), 30.7 ps (shift, bound 500 ps) | spares-01 clocks |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) | spares-01 ir |
+| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | spares-01 rtl |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | spares-01 |
+| Scan shift through every chain | all chains | 16 of 16 on the spares netlist | make scan-sim on spares-01 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and spares netlists | make xsim on spares-01 |
+| Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps | make views-check on spares-01 |
 
-What changed from route-05 (release 2.0) to route-07 (release 2.1):
+What changed from route-07 (release 2.1) to spares-01 (release 2.2):
 
-- The specification now keeps 10 ps of hold margin in every mode and corner,
-  for the 4 to 6 ps that flat chip timing reads worse than the block alone
-  and for the spread between rebuilds.
-- The hold ECO (eco/, `make eco`) times the rebuilt release database in each
-  mode and corner, puts an HB1xp67 delay cell on every endpoint under 12 ps,
-  places the new cells where nearby fill makes way with every other cell
-  locked, and routes only the nets that it touched by incremental global and
-  detailed routing (runs/hold-eco-01.rst, runs/route-07.rst). Its own
-  configuration, signoff/rangeley_eia_eco.toml, freezes logic, pins, pin
-  order, outline, clock tree and placement against the release database and
-  sets the hold goal. The RTL, constraints and flow of release 2.0 are
-  unchanged, and `make signoff` rebuilds release 2.0's database first.
-- The Liberty views carry the block's derates, come as a late view for setup
-  and an early one (_min) for hold, and give each output its arrivals at the
-  constraints' load; `make views-check` reads them back within 3 ps of the
-  flat block (runs/views-check-02.rst). The views of release 2.0 failed that
-  check with 107 optimistic differences (runs/views-check-01.rst).
+- The specification has a Spare cells section: the group content, flavours
+  and drives, ties, clocking, count and placement rule, and what a
+  metal-only fix can and cannot do. Its review added S-1 to S-5 to
+  doc/design_review.rst.
+- The spares ECO (eco/spares.tcl, `make spares`) runs after the hold ECO on
+  its database. Its own configuration, signoff/rangeley_eia_spares.toml,
+  freezes logic, pins, pin order, outline, clock tree and placement against
+  the hold ECO's database, excepts only the spare flops (new registers and
+  new sinks), and keeps the 10 ps hold goal. `make signoff` now builds and
+  signs off three databases, and `make release` takes the spares
+  configuration.
+- The spare leakage is 0.62 uW at TT and 6.0 uW at SS, and the spare flops'
+  clock pins draw 0.12 mW at TT (`make spares-power`).
 
-### Release 2.1
+### Release 2.1 (route-07)
 
-Release 2.1 is the ECO's database of run route-07, commit 432563f. `make
-release` (`signoff run signoff/rangeley_eia_eco.toml --release`) on it gave
-**SIGNOFF PASS** with 30 checks passed, the ECO's frozen check and the 10 ps
-hold goal among them (runs/release-2.1.rst). It keeps release 2.0's LEF, pin
-order, outline, clock tree and placement, so a chip floorplan made for
-release 2.0 takes it unchanged. doc/integration.rst and the hand-off views,
-which `make views` writes from the ECO's database, describe release 2.1.
-Release 2.0 (route-05, runs/release-2.0.rst) and route-06's ECO database,
-first recorded as release 2.1, are replaced.
+Run route-07 is one `make signoff` in a clean clone of commit 432563f, with
+an empty build folder, which ended with exit status 0 after 3 hours 55
+minutes. It rebuilt release 2.0's database (SIGNOFF PASS, 29 checks passed,
+hold at FF +5.3 ps) and applied the hold ECO, whose database gave SIGNOFF
+PASS on signoff/rangeley_eia_eco.toml (30 checks passed, hold at FF
++10.7 ps), also under the release bars (runs/route-07.rst,
+runs/release-2.1.rst). Release 2.1 is the starting point of release 2.2,
+which replaces it. Release 2.0 (route-05, runs/release-2.0.rst) is replaced
+too.
 
 ### Closed and open
 
@@ -116,21 +118,34 @@ Closed: the specification, interface, integration notes and review table, the
 reference model, the RTL (frozen) with its testbench, coverage and mutants in
 CI, constraints for the three modes, the flow from synthesis through scan,
 clock tree, routing, ECO and GDS, the hold ECO on the routed release database
-with its own sign-off configuration, the hand-off views, the scan shift and
+and the spares ECO on the hold ECO's database, each with its own sign-off
+configuration, the spare check, the hand-off views, the scan shift and
 four-state simulations, the read-back of the Liberty views, and sign-off:
 route-07, one `make signoff` from a clean checkout, gives SIGNOFF PASS for
-the rebuilt release database and for the ECO's database, also under the
-release bars, with 10.7 ps of hold at FF against the 10 ps margin, and every
-check of the project's own passes on the ECO's database.
+the rebuilt release database and the hold ECO's database, and spares-01
+gives SIGNOFF PASS for the spares database with 11.6 ps of hold at FF
+against the 10 ps margin, and every check of the project's own passes on
+it.
 
 Open, or known and left as it is:
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
-- The hold margin rests on one ECO pass. After it, hold at FF is
-  +10.7 ps against the 10 ps goal in route-06 and route-07 alike, since
-  endpoints that the ECO leaves alone can move by a ps or two when their
-  drivers' nets are routed again (runs/hold-eco-01.rst).
+- The one `make signoff` from a clean checkout that builds all three
+  databases in a row (release 2.0's, the hold ECO's and the spares') has not
+  run. spares-01 took route-07's flow and hold-ECO results as they were, and
+  its scripts were fixed between attempts (runs/spares-01.rst).
+- Hold at FF rests on two ECO passes: +10.7 ps after the first (route-07),
+  +10.1 ps in shift once the spares were routed, and +11.6 ps after the
+  second pass (spares-01). Endpoints that a pass leaves alone can move by a
+  ps or two when their drivers' nets are routed again.
+- A metal-only fix that uses a group beside an SRAM bank can need up to
+  about 35 um of wire round the bank on M2 to M4, since the spare reach is
+  measured straight (doc/design_review.rst, S-4). The enable register of
+  S-2 is written down but not simulated.
+- The spares ECO routes again every net with a wire over a spare (1,500 in
+  spares-01). Without that, detailed routing stopped at 302 shorts and
+  spacing violations.
 - The flow repeats closely but not to the bit: route-04 to route-07 agree
   in every report up to detailed routing, and differ after it (setup at SS
   in gen4 on the release database +9.4 ps in route-05, +11.5 ps in route-06,
@@ -142,10 +157,12 @@ Open, or known and left as it is:
   since a chain stays in one clock domain.
 - The incremental global router failed inside the main flow's repair
   sessions (GRT-0229) and in a swap callback, so the repairs on the global
-  route still route every net again. It works in the hold ECO, which opens
-  it before its edits on the routed database. The ECO's detailed routing
-  still walks the whole design (19 to 28 minutes, 35 GB).
-- The worst setup path (+7.5 ps at SS in route-07) is the register read from
+  route still route every net again. It works in the ECOs, which open it
+  before their edits on the routed database. Each ECO's detailed routing
+  still walks the whole design (19 to 28 minutes, 35 GB), and the router
+  stopped twice on DRT-1231 at one scan-enable pin in spares-01, away from
+  any spare, which a second attempt routed.
+- The worst setup path (+7.8 ps at SS in spares-01) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
 - Two control mutants of sign-off's default draw survive (18 of 20 caught,
@@ -161,8 +178,9 @@ Open, or known and left as it is:
   macro powers, so they are estimates.
 - The Liberty views have been read back only in a wrapper against the flat
   block (`make views-check`): all 111 constrained interface checks agree
-  within 1.8 ps on route-07's database and within 1.9 ps on route-06's
-  (runs/route-07.rst, runs/views-check-02.rst). Each mode
+  within 1.9 ps on the spares database of spares-01, within 1.8 ps on
+  route-07's and within 1.9 ps on route-06's (runs/spares-01.rst,
+  runs/route-07.rst, runs/views-check-02.rst). Each mode
   and corner has a late view for setup and an early one (_min) for hold,
   both carrying the block's derates, so the chip must set the block cell's
   derate to 1.0 (doc/integration.rst). The check's 3 ps tolerance misses a
@@ -196,10 +214,13 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair |
 | `make final` | clock tree, routing, the flavour swap ECO, the release database, netlist, DEF and GDS |
 | `make eco` | the hold ECO on the release database: count, delay cells, incremental routing, netlist, GDS, picture and the slack before and after (build/eco) |
-| `make signoff` | everything above from a clean checkout, then the hold ECO, `signoff run` on the release database and on the ECO's, and the project's own checks on the ECO's database |
-| `make release` | `signoff run --release` of the ECO's configuration on the database that `make signoff` left: the release bars, where an open item fails too |
-| `make signoff-checks` | floorplan check, clock check, scan shift and four-state simulations, hand-off views and their read-back |
-| `make views` | LEF, Liberty per mode and corner, netlist, SPEF, SDCs, pin order and timing reports in build/views |
+| `make spares` | the spares ECO on the hold ECO's database: spare groups in fill, tie and clock nets, the nets over the spares routed again, then the hold ECO's procedure once more, netlist, GDS, picture, slack before and after, and the spares' power (build/spares) |
+| `make spares-check`, `make spares-check-bad` | the spare check on the spares database, and the same check with one group left out, which must fail |
+| `make spares-trial` | a metal-only change on a copy of the spares database, and sign-off's frozen check with base_layers against it (build/spares_trial) |
+| `make signoff` | everything above from a clean checkout, then the hold ECO and the spares ECO, `signoff run` on the release database, the ECO's and the spares', and the project's own checks on the spares database |
+| `make release` | `signoff run --release` of the spares configuration on the database that `make signoff` left: the release bars, where an open item fails too |
+| `make signoff-checks` | floorplan check, spare check and its bad input, clock check, scan shift and four-state simulations, hand-off views and their read-back |
+| `make views` | LEF, Liberty per mode and corner, netlist, SPEF, SDCs, pin order and timing reports of the spares database in build/views |
 | `make views-check` | each Liberty view timed as a cell against the flat block, interface by interface; `make views-bad` writes a view that it must fail |
 | `make clock-check` | clk_dp skew, insertion, PHY register match and SLVT share in every mode and corner |
 | `make scan-sim`, `make xsim` | scan shift and four-state reset simulations; `make sim-bad-inputs` shows that both fail on broken netlists |
@@ -212,7 +233,10 @@ detailed routing), with 34 GB of memory at its peak. In route-06 the flow to
 the release database took 1 hour 35 minutes and its sign-off 21 minutes, the
 hold ECO 34 minutes (35.7 GB at its peak in detailed routing), the ECO's
 release sign-off 26 minutes and the project's checks and views 25 minutes.
-route-07, the whole `make signoff` with the ECO, took 3 hours 55 minutes on
-15 cores, its first half hour shared with other jobs: the flow 1 hour 55,
-the hold ECO 38 minutes, the two sign-offs 28 and 25 minutes, and the
-project's checks, with the views' SDF sessions, 28 minutes.
+route-07, the whole `make signoff` with the ECO, took 3 hours 55 minutes on 15
+cores, its first half hour shared with other jobs: the flow 1 hour 55, the
+hold ECO 38 minutes, the two sign-offs 28 and 25 minutes, and the project's
+checks, with the views' SDF sessions, 28 minutes. In spares-01 the spares ECO
+took 31 minutes (with one detailed route of 22 minutes at 35 GB), its hold
+pass 31 minutes, and the spares' sign-off 26 minutes, so a whole `make
+signoff` with three databases should take about 5 hours.
