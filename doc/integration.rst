@@ -714,7 +714,9 @@ Sign-off
 
 Run spares-01 signed off the spares database, release 2.2, on
 signoff/rangeley_eia_spares.toml: SIGNOFF PASS with 29 checks passed, frozen
-against release 2.1 and the 10 ps hold goal among them. RELEASE_LINE The
+against release 2.1 and the 10 ps hold goal among them, and ``make
+release`` on it applied the release bars and gave SIGNOFF PASS with 30
+checks passed (runs/release-2.2.rst). The
 project's own checks on the spares database all passed: the spare check, the
 floorplan check, the clock check with the figures below, scan shift through
 all 16 chains of the spares netlist, the four-state reset simulations of the

@@ -218,7 +218,9 @@ nets_rerouted 1,551. Every change that logic and clock_tree counted was a
 spare flop, which the configuration excepts. The record was written by this
 run, since a release run compares with it and may not write it.
 
-RELEASE_SECTION
+``make release`` (``signoff run signoff/rangeley_eia_spares.toml --release``,
+21:11 to 21:37) gave ``SIGNOFF PASS rangeley_eia_spares: 30 passed``, with
+record compared against the figures just written (runs/release-2.2.rst).
 
 Project checks on the spares database: floorplan check passed, clock check
 passed (insertion at SS 322.4/325.7/327.9 ps in gen4/gen3/shift, skew
@@ -228,7 +230,27 @@ synthesized and the spares netlists, ``make views`` wrote every view, and
 ``make views-check`` passed 144 group checks, the largest difference 1.9 ps
 (runs/views-excerpt-spares-01.txt).
 
-TRIAL_SECTION
+Metal-only trial
+----------------
+
+``make spares-trial`` (21:37 to 22:05, eco/spares_trial.tcl with commit
+2b755f7's eco/route.tcl, which differs from ea98999's in its log names only)
+took a copy of the spares database and put spare_g000's two inverters ahead
+of a register's D pin, which keeps the function:
+
+.. code-block:: text
+
+   trial: u_lane\[0\]/u_datapath.raw\[1\]\[14\]$_DFF_P_/D, setup slack 689.3 ps in gen4 at SS, through spare_g000_inv0 and spare_g000_inv1
+   trial: detailed routing took 1463 s
+   PASS  frozen       3 of 3 items passed, 107 s
+
+Detailed routing left 18, then 12, then 0 violations, in 24.4 minutes at
+8 threads (34.9 GB peak). The frozen check against the spares database, with
+keep = ["base_layers", "pins", "outline"], passed with cells_added,
+cells_removed, cells_resized and cells_moved all 0 and nets_rerouted 13: the
+register's old data net, the tie net, the two new nets and nine neighbours
+that the router moved. The change is metal and vias alone. It is a trial:
+only frozen was run on it, and it was not timed or released.
 
 Not done, or left as it is
 --------------------------

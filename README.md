@@ -39,11 +39,16 @@ nets, routed the tie nets, those leaf nets and the 1,500 nets whose wires ran
 over the spares, and then ran the hold ECO's procedure again, which added
 12 delay cells. `signoff run signoff/rangeley_eia_spares.toml` gave
 **SIGNOFF PASS** (29 checks passed, frozen against release 2.1 and the 10 ps
-hold goal among them, hold at FF +11.6 ps) and RELEASE_RESULT. The project's
+hold goal among them, hold at FF +11.6 ps), and `make release` on it gave
+**SIGNOFF PASS** under the release bars (30 checks passed, runs/release-2.2.rst). The project's
 own checks all passed on the spares database: the spare check (and its
 failure with one group left out), the floorplan check, the clock check,
 scan shift through all 16 chains, the four-state simulations, every hand-off
-view and their read-back (runs/spares-01.rst). TRIAL_RESULT
+view and their read-back (runs/spares-01.rst). A trial metal-only change on a
+copy of the spares database (`make spares-trial`: one group's inverter pair
+put ahead of a register's D pin) routed in 24 minutes with 13 nets rerouted,
+and sign-off's frozen check with base_layers, pins and outline against the
+spares database passed: no cell added, removed, moved or resized.
 
 The one `make signoff` from a clean checkout that rebuilds release 2.0's
 database, the hold ECO and the spares ECO in a row has not run yet. It is
