@@ -295,8 +295,11 @@ until that run exists.
      - minor
      - The value is stored inverted: D = NAND2(rst_n, AO22(en, d, en_n, QN)),
        which fits one group, and a spare used for control takes the reset.
-     - specification, "Group content". Not simulated, since no fix uses it
-       yet
+     - specification, "Group content". Simulated on the cells' Liberty
+       models as one group's cells (``make spares-sim``,
+       tests/spares/spare_fix.v), which fails with the NAND2 left out
+       (``make spares-sim-bad``); not yet built in the database, since no fix
+       uses it
    * - S-3
      - Only the nearest group had a stated reach. A three-stage synchronizer
        needs three flops, so two groups, and the second could lie 31 to

@@ -1247,6 +1247,13 @@ A plain stage with reset is D = NAND2(rst_n, d). Control registers in this
 block are reset, so a spare register used for control takes the reset too,
 or the four-state reset simulation will see it unknown.
 
+These fixes, and the gates' uses with one input held low below, are simulated
+on the cells' Liberty models as one group's eleven cells
+(tests/spares/spare_fix.v, ``make spares-sim``): 4,000 cycles of random
+enable, reset and data against a reference model, from flops that start
+unknown. With the enable register's NAND2 left out, ``make spares-sim-bad``
+must fail, and it does on the enable register alone.
+
 Ties and clock pins
 ~~~~~~~~~~~~~~~~~~~
 

@@ -149,6 +149,7 @@ ci-early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(CI_DIR)/early
 
 ci: ci-model
+	$(MAKE) spares-sim spares-sim-bad
 	signoff validate $(ECO_SIGNOFF_CONFIG)
 	signoff validate $(SPARES_SIGNOFF_CONFIG)
 	$(MAKE) -j2 ci-bench ci-flow-early

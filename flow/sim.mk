@@ -58,3 +58,26 @@ xsim-bad-inputs: $(CELL_MODELS)
 	! python3 scripts/xsim/run_xsim.py --netlist $(SIM_DIR)/bad_rate_reset.v --cells $(CELL_MODELS) \
 	  --macros $(MACRO_MODELS) --out $(SIM_DIR)/bad_rate_reset > $(SIM_DIR)/bad_rate_reset.log
 	test $$(grep -c '^[a-z0-9]* FAIL: [0-9]* later deposits after the check time' $(SIM_DIR)/bad_rate_reset.log) -eq 4
+
+# Spare-cell fixes
+# The specification's metal-only fixes built from one spare group's cells, on
+# the cells' Liberty models, against a reference model. The bad input takes the
+# enable register's D without its NAND2 and must fail.
+SPARE_FIX_DIR = $(SIM_DIR)/spare_fix
+SPARE_FIX_SRC = tests/spares/spare_fix.v tests/spares/spare_fix_tb.v
+
+.PHONY: spares-sim spares-sim-bad
+spares-sim: $(CELL_MODELS) $(SPARE_FIX_SRC)
+	mkdir -p $(SPARE_FIX_DIR)
+	iverilog -g2012 -o $(SPARE_FIX_DIR)/sim -s spare_fix_tb $(CELL_MODELS) $(SPARE_FIX_SRC)
+	vvp -n $(SPARE_FIX_DIR)/sim > $(SPARE_FIX_DIR)/sim.log
+	cat $(SPARE_FIX_DIR)/sim.log
+	grep -q '^spare fix PASS$$' $(SPARE_FIX_DIR)/sim.log
+
+spares-sim-bad: $(CELL_MODELS) $(SPARE_FIX_SRC)
+	mkdir -p $(SPARE_FIX_DIR)
+	iverilog -g2012 -DSPARE_FIX_BAD -o $(SPARE_FIX_DIR)/bad -s spare_fix_tb $(CELL_MODELS) $(SPARE_FIX_SRC)
+	vvp -n $(SPARE_FIX_DIR)/bad > $(SPARE_FIX_DIR)/bad.log
+	grep '^mismatch at cycle [0-9]*: value_q ' $(SPARE_FIX_DIR)/bad.log | head -1
+	grep -q '^spare fix FAIL$$' $(SPARE_FIX_DIR)/bad.log
+	! grep -q 'mismatch at cycle [0-9]*: \(stage_q\|xor_y\|and_y\)' $(SPARE_FIX_DIR)/bad.log

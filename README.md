@@ -147,7 +147,9 @@ Open, or known and left as it is:
 - A metal-only fix that uses a group beside an SRAM bank can need up to
   about 35 um of wire round the bank on M2 to M4, since the spare reach is
   measured straight (doc/design_review.rst, S-4). The enable register of
-  S-2 is written down but not simulated.
+  S-2 and the other fixes of the specification are simulated on the cells'
+  Liberty models as one group's cells (`make spares-sim`), not built in the
+  database.
 - The spares ECO routes again every net with a wire over a spare (1,500 in
   spares-01). Without that, detailed routing stopped at 302 shorts and
   spacing violations.
@@ -206,7 +208,7 @@ The flow needs the machine's EDA installation and nothing from the network:
 | Yosys with read_slang | synthesis |
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, ECO, views |
 | Verilator | the testbench (through signoff) |
-| Icarus Verilog | scan shift and four-state reset simulations |
+| Icarus Verilog | scan shift, four-state reset and spare-fix simulations |
 | KLayout | GDS and layout pictures |
 | Python 3.11 | the reference model, floorplan and scan scripts |
 | ASAP7 platform of OpenROAD-flow-scripts | cells, macros, technology |
@@ -215,12 +217,13 @@ The flow needs the machine's EDA installation and nothing from the network:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the model's tests, the flow through placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the model's tests, the spare-fix simulation and its bad input, the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair |
 | `make final` | clock tree, routing, the flavour swap ECO, the release database, netlist, DEF and GDS |
 | `make eco` | the hold ECO on the release database: count, delay cells, incremental routing, netlist, GDS, picture and the slack before and after (build/eco) |
 | `make spares` | the spares ECO on the hold ECO's database: spare groups in fill, tie and clock nets, the nets over the spares routed again, then the hold ECO's procedure once more, netlist, GDS, picture, slack before and after, and the spares' power (build/spares) |
 | `make spares-check`, `make spares-check-bad` | the spare check on the spares database, and the same check with one group left out, which must fail |
+| `make spares-sim`, `make spares-sim-bad` | the specification's spare-cell fixes (enable register with reset, register stage, XOR, AND) as one group's cells on the Liberty models against a reference model, and the enable register without its NAND2, which must fail (run by `make ci`) |
 | `make spares-trial` | a metal-only change on a copy of the spares database, and sign-off's frozen check with base_layers against it (build/spares_trial) |
 | `make signoff` | everything above from a clean checkout, then the hold ECO and the spares ECO, `signoff run` on the release database, the ECO's and the spares', and the project's own checks on the spares database |
 | `make release` | `signoff run --release` of the spares configuration on the database that `make signoff` left: the release bars, where an open item fails too |
