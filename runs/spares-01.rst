@@ -252,6 +252,28 @@ register's old data net, the tie net, the two new nets and nine neighbours
 that the router moved. The change is metal and vias alone. It is a trial:
 only frozen was run on it, and it was not timed or released.
 
+Further DRC draws
+-----------------
+
+After the release run, ``signoff run signoff/rangeley_eia_spares.toml --only
+drc --seed N -j 4`` ran on this run's spares GDS for N = 1 to 9 (22:38 on
+2026-12-26 to 00:26 on 2026-12-27, 11 to 14 minutes each, 3.4 GB, partly
+beside the flow of the next clean run). Every draw passed: 0 violations in
+judged rules, 114,685 to 121,131 markers in the 16 to 18 rules that stock
+blocks break too. ``scripts/drc_windows.py`` then placed each drawn window by
+the centre of its layer 1/0 shapes:
+
+.. code-block:: text
+
+   distinct windows: 236 of 400
+   spare groups: 117, centre in a drawn window: 76
+
+So the ten draws (the sign-off run's and nine seeds) put the deck on about
+236 of the 400 windows, and on the windows of 76 of the 117 spare groups. The
+count is approximate: a window's cells are kept whole across its edges, so a
+window half over an SRAM can be placed in its neighbour. The other 164
+windows and 41 groups have not been checked by the deck on this GDS.
+
 Not done, or left as it is
 --------------------------
 
@@ -265,7 +287,7 @@ Not done, or left as it is
 - The fill window of the hold pass is wider (6 um) only for the pass on the
   spares database. The first hold ECO keeps 2 um.
 - The DRC deck ran on 80 of the die's 400 windows, as in every sign-off run.
-  No extra seeds were drawn on this GDS.
+  Nine more draws followed on this GDS (next section).
 - Duplicates: eco/spares.tcl and eco/hold.tcl share the ten lines that lock
   every other cell around the legalizer. They were left, to keep the hold
   ECO's script as route-07 ran it.

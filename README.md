@@ -84,7 +84,7 @@ commit ea98999, unless the row says otherwise.
 | Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.3 ps (gen4), 30.7 ps (shift, bound 500 ps) | spares-01 clocks |
 | Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) | spares-01 ir |
 | Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | spares-01 rtl |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) | spares-01 |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows, and nine more draws (`--seed 1` to `9`) passed on spares-01's GDS, about 236 windows in all (runs/spares-01.rst); LVS passed (metal traced to pins, no device extraction in this kit) | spares-01 |
 | Scan shift through every chain | all chains | 16 of 16 on the spares netlist | make scan-sim on spares-01 |
 | Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and spares netlists | make xsim on spares-01 |
 | Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps | make views-check on spares-01 |
