@@ -11,15 +11,14 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is release 2.2, the spares database of run spares-01: release 2.1 (the
-hold ECO's database of run route-07) with 117 groups of spare cells added in
-fill and a second hold pass (see `Spare cells and metal-only changes`_). It
-keeps release 2.0's outline, LEF, pins and pin order and the place of every
+chip is release 2.2, the spares database of run route-08: release 2.1 (the
+hold ECO's database) with 117 groups of spare cells added in fill and a
+second hold pass (see `Spare cells and metal-only changes`_). It keeps
+release 2.0's outline, LEF, pins and pin order and the place of every
 earlier cell, so a chip floorplan made for release 2.0 takes it unchanged.
-Release 2.1 came from one ``make signoff`` of commit 432563f in a clean
-checkout (see `Hold margin and the ECO`_). The spares ECO ran on that
-database in a later clone, and the one ``make signoff`` that rebuilds all
-three databases has not been run yet (see `Sign-off`_).
+Run route-08 is one ``make signoff`` of commit a6bae4d in a clean checkout,
+which rebuilt release 2.0's database, applied the hold ECO and the spares
+ECO, and signed off all three (see `Sign-off`_).
 
 Hand-off views
 --------------
@@ -429,29 +428,29 @@ SS and every figure of the shift mode.
      - gen3 hold FF
      - Run
    * - phy_rx inputs
-     - 27.5
-     - 58.1
-     - 258.5
-     - 56.4
-     - spares-01
+     - 28.2
+     - 57.9
+     - 259.4
+     - 56.1
+     - route-08
    * - phy_tx outputs
-     - 58.8
-     - 43.7
-     - 283.3
-     - 45.4
-     - spares-01
+     - 58.7
+     - 43.9
+     - 283.1
+     - 45.8
+     - route-08
    * - AHB-Lite inputs
-     - 1,901.5
-     - 23.1
-     - 1,901.5
-     - 23.1
-     - spares-01
+     - 1,900.2
+     - 22.9
+     - 1,900.2
+     - 22.9
+     - route-08
    * - AHB-Lite outputs, trig_out
-     - 1,217.2
-     - 51.8
-     - 1,217.2
-     - 51.8
-     - spares-01
+     - 1,214.2
+     - 51.4
+     - 1,214.2
+     - 51.4
+     - route-08
 
 All figures are in ps. Paths from the capture banks to ahb_hrdata rest on the
 SRAMs' typical view (see `SRAM views`_).
@@ -672,7 +671,9 @@ in the release database, and holds hold_slack_ns to at least 10 ps. In
 route-07 the ECO added 142 cells, removed, moved or resized none, and
 rerouted 300 nets (146 and 307 in route-06, whose detailed routing differed).
 The spares ECO runs the same procedure once more on its own database, which
-in spares-01 added 12 delay cells and left 11.6 ps of hold at FF.
+in route-08 added 13 delay cells and left 11.8 ps of hold at FF (12 and
+11.6 ps in spares-01). In route-08 the ECO added 147 cells and rerouted 311
+nets on the rebuilt release database.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -712,18 +713,19 @@ pins must be run again if it touches a port path.
 Sign-off
 --------
 
-Run spares-01 signed off the spares database, release 2.2, on
-signoff/rangeley_eia_spares.toml: SIGNOFF PASS with 29 checks passed, frozen
-against release 2.1 and the 10 ps hold goal among them, and ``make
-release`` on it applied the release bars and gave SIGNOFF PASS with 30
-checks passed (runs/release-2.2.rst). The
-project's own checks on the spares database all passed: the spare check, the
-floorplan check, the clock check with the figures below, scan shift through
-all 16 chains of the spares netlist, the four-state reset simulations of the
-synthesized and spares netlists, and the read-back of the Liberty views (see
-`Hand-off views`_). Release 2.1's two databases were signed off in route-07's
-one ``make signoff`` of commit 432563f (runs/route-07.rst). The one ``make
-signoff`` that rebuilds all three databases in a row has not run yet.
+Run route-08, one ``make signoff`` of commit a6bae4d in a clean checkout,
+signed off all three databases: release 2.0's rebuilt database on
+signoff/rangeley_eia.toml and the hold ECO's on signoff/rangeley_eia_eco.toml
+(SIGNOFF PASS, 29 and 30 checks passed), and the spares database, release
+2.2, on signoff/rangeley_eia_spares.toml: SIGNOFF PASS with 30 checks
+passed, frozen against release 2.1 and the 10 ps hold goal among them.
+``make release`` on the spares database applied the release bars and gave
+SIGNOFF PASS (runs/release-2.2.rst). The project's own checks on the spares
+database all passed: the spare check, the floorplan check, the clock check
+with the figures below, scan shift through all 16 chains of the spares
+netlist, the four-state reset simulations of the synthesized and spares
+netlists, and the read-back of the Liberty views (see `Hand-off views`_;
+runs/route-08.rst).
 
 .. list-table::
    :header-rows: 1
@@ -733,24 +735,24 @@ signoff`` that rebuilds all three databases in a row has not run yet.
      - Limit
      - Run
    * - clk_dp insertion at SS, latest register
-     - 322.4 ps (gen4), 325.7 ps (gen3), 327.9 ps (shift)
+     - 321.8 ps (gen4), 325.3 ps (gen3), 326.7 ps (shift)
      - under 350 ps
-     - spares-01
+     - route-08
    * - clk_dp skew
-     - 62.2 ps at SS, 56.2 ps at TT, 55.3 ps at FF
+     - 61.4 ps at SS, 55.4 ps at TT, 54.4 ps at FF
      - 80 ps
-     - spares-01
+     - route-08
    * - PHY port registers, gen4 against gen3, mean late arrival at SS
-     - 276.5 against 279.8 ps
+     - 276.7 against 280.1 ps
      - within 20 ps
-     - spares-01
+     - route-08
    * - SLVT cells
-     - 15.0% (14,989 of 99,994)
+     - 15.0% (14,989 of 100,000)
      - at most 32%
-     - spares-01
+     - route-08
 
 The margins of the layout that goes to the chip, from sign-off's slack and
-electrical checks of the spares database in spares-01:
+electrical checks of the spares database in route-08:
 
 .. list-table::
    :header-rows: 1
@@ -759,20 +761,20 @@ electrical checks of the spares database in spares-01:
      - Value
      - Run
    * - setup at SS, gen4 / gen3 / shift
-     - +7.8 / +258.5 / +562.4 ps
-     - spares-01
+     - +13.0 / +259.4 / +563.1 ps
+     - route-08
    * - hold in gen4 and gen3, FF / TT / SS
-     - +11.6 / +19.7 / +31.2 ps
-     - spares-01
+     - +11.8 / +19.9 / +31.3 ps
+     - route-08
    * - hold in shift, FF / TT / SS
-     - +11.6 / +16.1 / +22.3 ps
-     - spares-01
+     - +11.8 / +16.6 / +23.2 ps
+     - route-08
    * - signal slew at SS
-     - 0 pins over 320 ps, worst 312.7 ps
-     - spares-01
+     - 0 pins over 320 ps, worst 314.8 ps
+     - route-08
    * - clock pin slew at TT
-     - 43.2 ps, against 60 ps
-     - spares-01
+     - 42.9 ps, against 60 ps
+     - route-08
 
 The worst setup path at SS in gen4 is inside the block, from the shared access
 logic's address register to a lane's response data. Figures elsewhere in
@@ -786,12 +788,12 @@ used.
 What was run
 ~~~~~~~~~~~~
 
-``make views`` ran in spares-01 on the spares database with the SPEF of its
+``make views`` ran in route-08 on the spares database with the SPEF of its
 sign-off, and every view in the first table was written. Its timing reports
-agree with sign-off's slack figures (7.8 ps of setup in gen4 at SS, 11.6 ps
-of hold at FF). runs/views-excerpt-spares-01.txt holds the timing reports'
-summaries, and those of route-01, route-02, route-05, route-06 and route-07
-are kept beside it. The timing models have been read back only in the
+agree with sign-off's slack figures (13.0 ps of setup in gen4 at SS, 11.8 ps
+of hold at FF). runs/views-excerpt-route-08.txt holds the timing reports'
+summaries, and those of route-01, route-02, route-05, route-06, route-07 and
+spares-01 are kept beside it. The timing models have been read back only in the
 wrapper of ``make views-check``, not at a chip level, the abstract has not
 been placed in a chip floorplan, and flat timing of a chip with the block has
 not been run, since no chip netlist exists in this project.

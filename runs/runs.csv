@@ -59,3 +59,5 @@ route-07-eco,2026-12-26,432563f,hold ECO in the same make signoff: 142 delay cel
 release-2.1,2026-12-26,432563f,signoff --release on the ECO configuration over route-07's ECO database (SIGNOFF PASS); replaces the route-06 record,7.5,0.0,10.7,0,0,21674,61
 spares-01,2026-12-26,ea98999,spares ECO on route-07's hold ECO database: 117 spare groups (1287 cells) and 12 delay cells; 1551 nets rerouted; spares configuration SIGNOFF PASS; every project check passes,7.8,0.0,11.6,0,0,21833,62
 release-2.2,2026-12-26,ea98999,signoff --release on the spares configuration over spares-01's database (SIGNOFF PASS),7.8,0.0,11.6,0,0,21833,62
+route-08,2026-12-27,a6bae4d,make signoff from a clean checkout: release 2.0 rebuilt (SIGNOFF PASS); hold ECO 147 delay cells (SIGNOFF PASS); spares ECO 117 groups (1287 cells) and 13 delay cells; 1565 nets rerouted; spares configuration SIGNOFF PASS; every project check passes,13.0,0.0,11.8,0,0,21833,62
+release-2.2,2026-12-27,a6bae4d,signoff --release on the spares configuration over route-08's database (SIGNOFF PASS); replaces the spares-01 record,13.0,0.0,11.8,0,0,21833,62

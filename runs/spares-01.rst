@@ -183,7 +183,7 @@ Spare check on the spares database (``make spares-check``):
    spare check: PASS
 
 ``make spares-check-bad`` leaves out spare_g058, the group that serves the
-most registers alone, and the check fails as it must, with 272 registers out
+most registers alone, and the check fails as it must, with 282 registers out
 of reach (for example ``u_lane\[2\]/bank_write_data\[39\]$_DFF_P_ (open) is
 26.0 um from group spare_g050, over 20``). The check was also seen to fail on
 the three-group trial database, where 14,660 registers were out of reach.

@@ -8,10 +8,10 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of release 2.2 (run spares-01): cells coloured by lane and shared logic, the spare cell groups in red, the hold ECO's delay cells in magenta, macros, pins and the top clock levels](runs/spares-01-map.png)
+![Routed block of release 2.2 (run route-08): cells coloured by lane and shared logic, the spare cell groups in red, the hold ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-08-map.png)
 
-The picture is drawn from the spares database's eco.def of run spares-01 by
-flow/layout_map.py. Each lane's cells have their own colour, the 117 spare
+The picture is drawn from the spares database's eco.def of run route-08 by
+flow/layout_map.py (`make spares`, build/spares/eco_map.png). Each lane's cells have their own colour, the 117 spare
 cell groups are the red marks and the delay cells of both hold passes the
 magenta squares (both drawn larger than they are), the capture banks (B0 to
 B3) and pattern tables stand in the macro band above the lanes, the PHY pins
@@ -27,69 +27,74 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Release 2.2: spare cells (run spares-01, SIGNOFF PASS)
+### Release 2.2: spare cells (run route-08, SIGNOFF PASS)
 
 Release 2.2 is release 2.1 with 117 groups of spare cells for metal-only
-fixes (doc/specification.rst, "Spare cells"). Run spares-01 ran the spares
-ECO (`make spares`) on route-07's hold-ECO database, which is release 2.1, in
-a clone of commit ea98999 whose build folder held route-07's flow and hold-ECO
-results, so make started at the spares. The ECO placed 1,287 cells in fill
-with every earlier cell locked, clocked the spare flops from 123 free leaf
-nets, routed the tie nets, those leaf nets and the 1,500 nets whose wires ran
-over the spares, and then ran the hold ECO's procedure again, which added
-12 delay cells. `signoff run signoff/rangeley_eia_spares.toml` gave
-**SIGNOFF PASS** (29 checks passed, frozen against release 2.1 and the 10 ps
-hold goal among them, hold at FF +11.6 ps), and `make release` on it gave
-**SIGNOFF PASS** under the release bars (30 checks passed, runs/release-2.2.rst). The project's
-own checks all passed on the spares database: the spare check (and its
-failure with one group left out), the floorplan check, the clock check,
-scan shift through all 16 chains, the four-state simulations, every hand-off
-view and their read-back (runs/spares-01.rst). A trial metal-only change on a
-copy of the spares database (`make spares-trial`: one group's inverter pair
-put ahead of a register's D pin) routed in 24 minutes with 13 nets rerouted,
-and sign-off's frozen check with base_layers, pins and outline against the
+fixes (doc/specification.rst, "Spare cells"). Run route-08 is one `make
+signoff` in a clean clone of commit a6bae4d with an empty build folder
+(runs/route-08.rst). In one make it rebuilt release 2.0's database
+(**SIGNOFF PASS**, 29 checks passed), applied the hold ECO (**SIGNOFF PASS**
+on signoff/rangeley_eia_eco.toml, 30 checks passed, hold at FF +10.4 ps) and
+then the spares ECO (`make spares`): 1,287 cells placed in fill with every
+earlier cell locked, the spare flops clocked from 123 free leaf nets, the tie
+nets, those leaf nets and the 1,507 nets whose wires ran over the spares
+routed again, and the hold ECO's procedure once more, which added 13 delay
+cells. `signoff run signoff/rangeley_eia_spares.toml` gave **SIGNOFF PASS**
+(30 checks passed, frozen against release 2.1 and the 10 ps hold goal among
+them, hold at FF +11.8 ps), and `make release` on the same database gave
+**SIGNOFF PASS** under the release bars (runs/release-2.2.rst). The
+project's own checks, the last step of `make signoff`, ran on the spares
+database and all passed: the spare check (and its failure with one group
+left out), the floorplan check, the clock check, scan shift through all 16
+chains, the four-state simulations, every hand-off view and their read-back.
+`make signoff` ended with exit status 0 after 6 hours 24 minutes
+(runs/route-08.rst).
+
+Run spares-01 (runs/spares-01.rst) was the first spares ECO, on route-07's
+databases, with the same scripts. Its trial metal-only change on a copy of
+the spares database (`make spares-trial`: one group's inverter pair put
+ahead of a register's D pin) routed in 24 minutes with 13 nets rerouted, and
+sign-off's frozen check with base_layers, pins and outline against the
 spares database passed: no cell added, removed, moved or resized.
 
-The one `make signoff` from a clean checkout that rebuilds release 2.0's
-database, the hold ECO and the spares ECO in a row has not run yet. It is
-the next run of record.
-
-The figures below come from spares-01's sign-off of the spares database, at
-commit ea98999, unless the row says otherwise.
+The figures below come from route-08's sign-off of the spares database, at
+commit a6bae4d, unless the row says otherwise. Later commits add records,
+the spare-fix simulation (called from `make ci`) and a DRC window count, and
+change no script or recipe that `make signoff` runs.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | spares-01 bench |
-| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | spares-01 bench |
-| Bench runs on the RTL | all pass | 12 of 12 | spares-01 bench |
-| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | spares-01 gatesim |
-| Coverage | 90% of lines and branches | 99.2% and 99.6% | spares-01 coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | spares-01 mutants |
-| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,695 in release 2.1, 99,994 with the spares | spares-01 |
-| Spare cells | groups of about ten, 1 to 2% of the cells, every register within about 20 um of a complete group | 117 groups of 11, 1,287 cells (1.3%), registers within 18.9 um (24.3 um in the SRAM channels, limit 25) and a second group within 33.0 um | make spares-check on spares-01 |
-| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | spares-01 goals |
-| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.7% routed | spares-01 |
-| Setup at SS, all modes | no negative slack | +7.8 ps (gen4), +258.5 ps (gen3), +562.4 ps (shift); release 2.1 +7.5, +257.9, +562.6 ps | spares-01 slack |
-| Hold margin, every mode and corner | at least 10 ps | +11.6 ps (at FF); release 2.1 +10.7 ps | spares-01 goals |
-| Hold, gen4 and gen3 | no negative slack | +11.6 ps at FF, +19.7 ps at TT, +31.2 ps at SS | spares-01 slack |
-| Hold in shift | no negative slack | +11.6 ps at FF, +16.1 ps at TT, +22.3 ps at SS | spares-01 slack |
-| Spares ECO against release 2.1 | logic, pins, pin order, outline, clock tree and placement unchanged, the spare flops excepted | 1,299 cells added (1,287 spares, 12 delay cells), none removed, resized or moved; 1,551 nets rerouted; 234 spare flops excepted | spares-01 frozen |
-| Signal slew at SS | at most 320 ps | 0 pins over, worst 312.7 ps | spares-01 electrical |
-| Port buffers | every port | all ports | spares-01 electrical |
-| clk_dp insertion at SS | under 350 ps | 322.4 ps (gen4), 325.7 ps (gen3), 327.9 ps (shift) | make clock-check on spares-01 |
-| clk_dp skew | 80 ps | 62.2 ps at SS, 56.2 ps at TT, 55.3 ps at FF | make clock-check on spares-01 |
-| gen4 against gen3 at PHY registers | within 20 ps | 3.3 ps at SS | make clock-check on spares-01 |
-| SLVT share | at most 32% | 15.0% | make clock-check on spares-01 |
-| Clock pin slew at TT | at most 60 ps | 43.2 ps | spares-01 clocks |
-| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.3 ps (gen4), 30.7 ps (shift, bound 500 ps) | spares-01 clocks |
-| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) | spares-01 ir |
-| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | spares-01 rtl |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on 80 of the 400 windows, and nine more draws (`--seed 1` to `9`) passed on spares-01's GDS, about 236 windows in all (runs/spares-01.rst); LVS passed (metal traced to pins, no device extraction in this kit) | spares-01 |
-| Scan shift through every chain | all chains | 16 of 16 on the spares netlist | make scan-sim on spares-01 |
-| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and spares netlists | make xsim on spares-01 |
-| Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps | make views-check on spares-01 |
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s | route-08 bench |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles in every traffic run | route-08 bench |
+| Bench runs on the RTL | all pass | 12 of 12 | route-08 bench |
+| Bench runs on the netlists | all pass | 12 of 12 on each netlist from four starts | route-08 gatesim |
+| Coverage | 90% of lines and branches | 99.2% and 99.6% | route-08 coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | route-08 mutants |
+| Cells | about 50,000 (MATCH_UNITS 2 to 6) | 87,277 synthesized, 98,700 in release 2.1 as route-08 rebuilt it, 100,000 with the spares | route-08 |
+| Spare cells | groups of about ten, 1 to 2% of the cells, every register within about 20 um of a complete group | 117 groups of 11, 1,287 cells (1.3%), registers within 18.9 um (24.3 um in the SRAM channels, limit 25) and a second group within 33.0 um | make spares-check on route-08 |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) | route-08 goals |
+| Utilization | 53% at RTL freeze | 53.2% (53.8% with taps) at floorplan, 61.7% routed | route-08 |
+| Setup at SS, all modes | no negative slack | +13.0 ps (gen4), +259.4 ps (gen3), +563.1 ps (shift); release 2.1 as route-08 rebuilt it +12.1, +259.0, +563.6 ps | route-08 slack |
+| Hold margin, every mode and corner | at least 10 ps | +11.8 ps (at FF); release 2.1 as route-08 rebuilt it +10.4 ps | route-08 goals |
+| Hold, gen4 and gen3 | no negative slack | +11.8 ps at FF, +19.9 ps at TT, +31.3 ps at SS | route-08 slack |
+| Hold in shift | no negative slack | +11.8 ps at FF, +16.6 ps at TT, +23.2 ps at SS | route-08 slack |
+| Spares ECO against release 2.1 | logic, pins, pin order, outline, clock tree and placement unchanged, the spare flops excepted | 1,300 cells added (1,287 spares, 13 delay cells), none removed, resized or moved; 1,565 nets rerouted; 234 spare flops excepted | route-08 frozen |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 314.8 ps | route-08 electrical |
+| Port buffers | every port | all ports | route-08 electrical |
+| clk_dp insertion at SS | under 350 ps | 321.8 ps (gen4), 325.3 ps (gen3), 326.7 ps (shift) | make clock-check on route-08 |
+| clk_dp skew | 80 ps | 61.4 ps at SS, 55.4 ps at TT, 54.4 ps at FF | make clock-check on route-08 |
+| gen4 against gen3 at PHY registers | within 20 ps | 3.4 ps at SS | make clock-check on route-08 |
+| SLVT share | at most 32% | 15.0% | make clock-check on route-08 |
+| Clock pin slew at TT | at most 60 ps | 42.9 ps | route-08 clocks |
+| Port registers about their mean | signoff's bound (44.4 ps in gen4) | 8.2 ps (gen4), 31.3 ps (shift, bound 500 ps) | route-08 clocks |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) | route-08 ir |
+| Registers against the RTL | all match | 15,443 of 15,530 next states proved; the other 87 (syndrome, parity and injector item registers) undecided, with no difference in 64 random runs of 20,000 cycles | route-08 rtl |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on the sampled 80 of the 400 windows; nine more draws (`--seed 1` to `9`) passed on spares-01's GDS, about 236 windows in all with its own run's (runs/spares-01.rst); LVS passed (metal traced to pins, no device extraction in this kit) | route-08 |
+| Scan shift through every chain | all chains | 16 of 16 on the spares netlist | make scan-sim on route-08 |
+| Control outputs known after reset | none unknown | all 8 in 4 starts, synthesized and spares netlists | make xsim on route-08 |
+| Liberty views against the flat block (the project's check) | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps | make views-check on route-08 |
 
-What changed from route-07 (release 2.1) to spares-01 (release 2.2):
+What changed from route-07 (release 2.1) to route-08 (release 2.2):
 
 - The specification has a Spare cells section: the group content, flavours
   and drives, ties, clocking, count and placement rule, and what a
@@ -104,6 +109,9 @@ What changed from route-07 (release 2.1) to spares-01 (release 2.2):
   configuration.
 - The spare leakage is 0.62 uW at TT and 6.0 uW at SS, and the spare flops'
   clock pins draw 0.12 mW at TT (`make spares-power`).
+- In route-08 the spares' own routing took one endpoint to 8.1 ps of hold
+  (shift at SS), under the margin, and the ECO's hold pass mended it with
+  the rest (13 delay cells), leaving +11.8 ps at FF (runs/route-08.rst).
 
 ### Release 2.1 (route-07)
 
@@ -126,37 +134,35 @@ clock tree, routing, ECO and GDS, the hold ECO on the routed release database
 and the spares ECO on the hold ECO's database, each with its own sign-off
 configuration, the spare check, the hand-off views, the scan shift and
 four-state simulations, the read-back of the Liberty views, and sign-off:
-route-07, one `make signoff` from a clean checkout, gives SIGNOFF PASS for
-the rebuilt release database and the hold ECO's database, and spares-01
-gives SIGNOFF PASS for the spares database with 11.6 ps of hold at FF
-against the 10 ps margin, and every check of the project's own passes on
-it.
+route-08, one `make signoff` from a clean checkout, gives SIGNOFF PASS for
+the rebuilt release database, the hold ECO's database and the spares
+database (11.8 ps of hold at FF against the 10 ps margin), and `make
+release` gives SIGNOFF PASS on the spares database.
 
 Open, or known and left as it is:
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
-- The one `make signoff` from a clean checkout that builds all three
-  databases in a row (release 2.0's, the hold ECO's and the spares') has not
-  run. spares-01 took route-07's flow and hold-ECO results as they were, and
-  its scripts were fixed between attempts (runs/spares-01.rst).
-- Hold at FF rests on two ECO passes: +10.7 ps after the first (route-07),
-  +10.1 ps in shift once the spares were routed, and +11.6 ps after the
-  second pass (spares-01). Endpoints that a pass leaves alone can move by a
-  ps or two when their drivers' nets are routed again.
+- Hold at FF rests on two ECO passes: +10.4 ps after the first, 8.1 ps
+  (shift at SS) once the spares were routed, and +11.8 ps after the second
+  pass (route-08; spares-01 read +10.7, 10.1 and +11.6 ps). Endpoints that a
+  pass leaves alone can move by a ps or two when their drivers' nets are
+  routed again, and routing the spares' leaf nets moves clock arrivals, so
+  the second pass is needed, not a formality.
 - A metal-only fix that uses a group beside an SRAM bank can need up to
   about 35 um of wire round the bank on M2 to M4, since the spare reach is
   measured straight (doc/design_review.rst, S-4). The enable register of
   S-2 and the other fixes of the specification are simulated on the cells'
   Liberty models as one group's cells (`make spares-sim`), not built in the
   database.
-- The spares ECO routes again every net with a wire over a spare (1,500 in
-  spares-01). Without that, detailed routing stopped at 302 shorts and
+- The spares ECO routes again every net with a wire over a spare (1,507 in
+  route-08, 1,500 in spares-01). Without that, detailed routing stopped at 302 shorts and
   spacing violations.
-- The flow repeats closely but not to the bit: route-04 to route-07 agree
+- The flow repeats closely but not to the bit: route-04 to route-08 agree
   in every report up to detailed routing, and differ after it (setup at SS
   in gen4 on the release database +9.4 ps in route-05, +11.5 ps in route-06,
-  +7.8 ps in route-07; runs/route-07.rst).
+  +7.8 ps in route-07, +12.3 ps in route-08; runs/route-08.rst). The spares
+  ECO placed the same groups in the same places in spares-01 and route-08.
 - The four-state simulation gives the clock mux flops and select_age, which
   have no reset by design, a known value whenever they would be unknown
   before 32 ns (doc/specification.rst, "Four-state reset simulation").
@@ -167,9 +173,9 @@ Open, or known and left as it is:
   route still route every net again. It works in the ECOs, which open it
   before their edits on the routed database. Each ECO's detailed routing
   still walks the whole design (19 to 28 minutes, 35 GB), and the router
-  stopped twice on DRT-1231 at one scan-enable pin in spares-01, away from
-  any spare, which a second attempt routed.
-- The worst setup path (+7.8 ps at SS in spares-01) is the register read from
+  stopped on DRT-1231 at a scan-enable pin away from any new cell twice in
+  spares-01 and once in route-08's hold ECO, which a second attempt routed.
+- The worst setup path (+13.0 ps at SS in route-08, +7.8 ps in spares-01) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
 - Two control mutants of sign-off's default draw survive (18 of 20 caught,
@@ -185,9 +191,9 @@ Open, or known and left as it is:
   macro powers, so they are estimates.
 - The Liberty views have been read back only in a wrapper against the flat
   block (`make views-check`): all 111 constrained interface checks agree
-  within 1.9 ps on the spares database of spares-01, within 1.8 ps on
-  route-07's and within 1.9 ps on route-06's (runs/spares-01.rst,
-  runs/route-07.rst, runs/views-check-02.rst). Each mode
+  within 1.9 ps on the spares database of route-08 and of spares-01, within
+  1.8 ps on route-07's and within 1.9 ps on route-06's (runs/route-08.rst,
+  runs/spares-01.rst, runs/route-07.rst, runs/views-check-02.rst). Each mode
   and corner has a late view for setup and an early one (_min) for hold,
   both carrying the block's derates, so the chip must set the block cell's
   derate to 1.0 (doc/integration.rst). The check's 3 ps tolerance misses a
@@ -246,5 +252,11 @@ cores, its first half hour shared with other jobs: the flow 1 hour 55, the
 hold ECO 38 minutes, the two sign-offs 28 and 25 minutes, and the project's
 checks, with the views' SDF sessions, 28 minutes. In spares-01 the spares ECO
 took 31 minutes (with one detailed route of 22 minutes at 35 GB), its hold
-pass 31 minutes, and the spares' sign-off 26 minutes, so a whole `make
-signoff` with three databases should take about 5 hours.
+pass 31 minutes, and the spares' sign-off 26 minutes. route-08, the whole
+`make signoff` with three databases, took 6 hours 24 minutes on 15 cores, its
+first two hours shared with DRC draws: the flow 2 hours 6 minutes (47
+minutes of detailed routing), the hold ECO 53 minutes, the three sign-offs
+30, 30 and 30 minutes, the spares ECO with its hold pass 78 minutes (two
+detailed routes of 25 minutes at 35 to 36 GB), and the project's checks 37
+minutes beside `make release` (33 minutes, 14.9 GB). Start it at the
+beginning of a working session.
