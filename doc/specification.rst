@@ -1331,7 +1331,9 @@ the lattice and 43 for registers that the lattice left out of reach. That is
 the 12,742 um2 of fill and decap (decap fell by 160 um2, 1.4%). The flops
 joined 123 leaf nets, 6 groups having a flop on each clock. Every register
 is within 18.9 um of a complete group on its clock in the open area and
-within 24.3 um in the channels, and within 33.0 um of a second group. By
+within 24.3 um in the channels, and within 33.0 um of a second group. Run
+route-08, the clean rebuild of all three databases, placed the same groups
+in the same places with the same reach figures (runs/route-08.rst). By
 region, counting the groups nearest to each region's registers:
 
 .. list-table::
