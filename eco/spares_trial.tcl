@@ -85,6 +85,5 @@ foreach net $touched {
 }
 global_route -end_incremental
 set start [clock seconds]
-route_eco $trial trial
+route_held $trial trial $trial/trial.odb $::env(MAX_ROUTING_LAYER)
 puts "trial: detailed routing took [expr {[clock seconds] - $start}] s"
-write_db $trial/trial.odb

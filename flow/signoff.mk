@@ -83,46 +83,32 @@ ECO_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_eco
 SPARES_SIGNOFF_CONFIG ?= signoff/rangeley_eia_spares.toml
 SPARES_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_spares
 
-# The four databases are built one after another: the release database, the
-# hold ECO, the spares ECO and the metal revision. The hold and spares ECOs
-# route the whole block (35 GB), so the sign-off runs (about 15 GB each)
-# start once those are done, two at a time, beside the revision and the
-# project's checks, which take the revision's database, the timing ones once
-# its sign-off has extracted it.
-.PHONY: signoff-release-database signoff-eco signoff-spares signoff-revision
+# The release database is built first; flow/signoff.sh then runs the ECOs,
+# the base-layer checks and the four sign-off runs in three lanes, so that
+# each sign-off starts as soon as its database exists and no more than two
+# heavy jobs share the machine. The revision's sign-off applies the release
+# bars. The timeline of each stage is in $(LOGS)/signoff_timeline.txt.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for
+# a run that makes the release of record.
+SIGNOFF_RECORD ?=
+.PHONY: signoff-release-database signoff-eco signoff-spares signoff-revision revision-synth
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_OUT)) $(LOGS)
-	status=0; \
-	$(MAKE) -j3 eco || status=1; \
-	$(MAKE) -j3 spares || status=1; \
-	$(MAKE) base-layers base-layers-bad || status=1; \
-	$(MAKE) signoff-release-database > $(LOGS)/signoff_release.log 2>&1 & release=$$!; \
-	$(MAKE) -j3 revision || status=1; \
-	$(MAKE) revision-check || status=1; \
-	$(MAKE) signoff-eco > $(LOGS)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	$(MAKE) signoff-spares > $(LOGS)/signoff_spares.log 2>&1 & spares=$$!; \
-	wait $$eco || status=1; \
-	$(MAKE) signoff-revision > $(LOGS)/signoff_revision.log 2>&1 & revision=$$!; \
-	$(MAKE) signoff-checks-layout || status=1; \
-	wait $$revision || status=1; \
-	$(MAKE) signoff-checks-timing || status=1; \
-	wait $$spares || status=1; \
-	grep -h '^SIGNOFF' $(LOGS)/signoff_release.log $(LOGS)/signoff_eco.log $(LOGS)/signoff_spares.log \
-	  $(LOGS)/signoff_revision.log; \
-	exit $$status
+	MAKE="$(MAKE)" flow/signoff.sh $(LOGS)
+
+revision-synth: $(REVISION_DIR)/synth/1_synth.v
 
 signoff-release-database:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)
 
 signoff-eco: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_SIGNOFF_OUT)
 
 signoff-spares:
-	signoff run $(SPARES_SIGNOFF_CONFIG) --out $(SPARES_SIGNOFF_OUT)
+	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SPARES_SIGNOFF_OUT)
 
 signoff-revision:
-	signoff run $(REVISION_CONFIG) --out $(REVISION_SIGNOFF_OUT)
+	signoff run $(REVISION_CONFIG) --release $(SIGNOFF_RECORD) --out $(REVISION_SIGNOFF_OUT)
 
 # Release: the release bars on the database that make signoff left, where an
 # open item fails too
