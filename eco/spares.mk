@@ -28,11 +28,17 @@ export SPARE_SECOND_DISTANCE  = 35
 .PHONY: spares spares-check spares-check-bad
 # The spares took fill beside many registers, so the hold pass frees fill
 # farther from each delay cell than the first one did.
+SPARES_HOLD = ECO_DIR=$(SPARES_DIR) ECO_START=$(SPARES_DIR)/spares.odb \
+  ECO_PREFIX=spare_hold_ ECO_FILL_PREFIX=FILLER_SPARE_HOLD_ ECO_FILL_WINDOW=6 \
+  ECO_LIST=$(wildcard eco/lists/spares_hold.txt)
+.PHONY: spares-database
 spares: $(SPARES_DIR)/spares.odb
-	$(MAKE) eco ECO_DIR=$(SPARES_DIR) ECO_START=$(SPARES_DIR)/spares.odb \
-	  ECO_PREFIX=spare_hold_ ECO_FILL_PREFIX=FILLER_SPARE_HOLD_ ECO_FILL_WINDOW=6 \
-	  ECO_LIST=$(wildcard eco/lists/spares_hold.txt)
+	$(MAKE) eco $(SPARES_HOLD)
 	$(MAKE) spares-power
+
+# The spares database alone, without its netlist, GDS, picture and timing
+spares-database: $(SPARES_DIR)/spares.odb
+	$(MAKE) $(SPARES_DIR)/eco.odb $(SPARES_HOLD)
 
 $(SPARES_DIR)/spares.odb: $(SPARES_START) eco/spares.tcl eco/route.tcl eco/route_held.py eco/wire_shapes.py scripts/spare_crossings.py flow/load.tcl
 	@mkdir -p $(SPARES_DIR)/logs

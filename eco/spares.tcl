@@ -462,4 +462,10 @@ global_route -end_incremental
 if {[info exists ::env(SPARES_SKIP_ROUTE)]} {
   exit
 }
-route_held $dir spares $dir/spares.odb $::env(MAX_ROUTING_LAYER)
+# The whole block is routed: with every other net held, the 1,623 nets
+# above left 9 to 11 violations from the fourth to the seventh iteration on
+# route-09's spares (the router could not move a held neighbour), in as much
+# time and memory as the whole block takes (11 minutes and 30 GB for the
+# first iteration).
+route_eco $dir spares
+write_db $dir/spares.odb

@@ -84,17 +84,17 @@ SPARES_SIGNOFF_CONFIG ?= signoff/rangeley_eia_spares.toml
 SPARES_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_spares
 
 # The release database is built first; flow/signoff.sh then runs the ECOs,
-# the base-layer checks and the four sign-off runs in three lanes, so that
-# each sign-off starts as soon as its database exists and no more than two
-# heavy jobs share the machine. The revision's sign-off applies the release
-# bars. The timeline of each stage is in $(LOGS)/signoff_timeline.txt.
+# the base-layer checks, the four sign-off runs and the project's checks in
+# lanes, on a schedule that keeps the machine's memory (see the script). The
+# revision's sign-off applies the release bars. Each stage's start and end
+# are in $(LOGS)/signoff_timeline.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for
 # a run that makes the release of record.
 SIGNOFF_RECORD ?=
 .PHONY: signoff-release-database signoff-eco signoff-spares signoff-revision revision-synth
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_OUT)) $(LOGS)
-	MAKE="$(MAKE)" flow/signoff.sh $(LOGS)
+	MAKE="$(MAKE)" ECO_DIR=$(ECO_DIR) SPARES_DIR=$(SPARES_DIR) REVISION_DIR=$(REVISION_DIR) flow/signoff.sh $(LOGS)
 
 revision-synth: $(REVISION_DIR)/synth/1_synth.v
 

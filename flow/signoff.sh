@@ -1,24 +1,34 @@
 #!/bin/bash
 # The stages of make signoff after the release database (flow/signoff.mk)
 #
-# Three lanes run side by side, so that no more than two heavy jobs (a
-# sign-off run of about 15 GB, or an ECO's held routing of about 10 GB) share
-# the machine:
-#   ECO lane:      hold ECO, spares ECO, base-layer checks, revision, its
-#                  checks, then the project's layout checks
-#   sign-off lane: the release database's sign-off, then the hold ECO's once
-#                  that database is built, then the spares database's
-#   revision lane: the patched RTL's synthesis, then the revision's sign-off
-#                  with the release bars once its database is built, then the
-#                  project's timing checks on that sign-off's parasitics
+# The ECOs build one database after another; the rest runs beside them in
+# lanes, on a schedule set by memory. On this block a sign-off run takes
+# about 40 minutes, the held routing of a hold ECO or of the revision about
+# 10 GB, the spares ECO's whole-block routing about 35 GB, and the machine
+# has 47 GB. So the spares routing runs with only small jobs beside it, at
+# most one sign-off runs beside an ECO's routing, and at most two sign-offs
+# run at once.
+#   ECO lane:       hold ECO, spares ECO and its hold pass, revision, and
+#                   the revision's spare and base-layer check
+#   outputs lane:   each database's netlist, GDS, picture and timing, the
+#                   base-layer checks, then the project's layout checks
+#   first lane:     the release database's sign-off once the spares are
+#                   routed, then the revision's with the release bars, then
+#                   the project's timing checks on its parasitics
+#   second lane:    the hold ECO's sign-off once the revision is routed, then
+#                   the spares database's
+#   The patched RTL's synthesis, for the revision's sign-off, runs first.
 # Each stage writes its log to LOGS/signoff_NAME.log and a line to
 # LOGS/signoff_timeline.txt when it starts and ends. A stage that waits for
 # another which failed does not run, and is counted failed.
 #
-# Usage: MAKE=make flow/signoff.sh LOGS
+# Usage: MAKE=make ECO_DIR=... SPARES_DIR=... REVISION_DIR=... flow/signoff.sh LOGS
 set -u
 logs=$1
 make=${MAKE:-make}
+ECO_DIR=${ECO_DIR:-build/eco}
+SPARES_DIR=${SPARES_DIR:-build/spares}
+REVISION_DIR=${REVISION_DIR:-build/revision}
 timeline=$logs/signoff_timeline.txt
 mkdir -p "$logs"
 rm -f "$logs"/signoff_*.done
@@ -69,43 +79,60 @@ skip() {
 
 mark "start signoff after the release database"
 
-(
-  status=0
-  run signoff_release $make signoff-release-database || status=1
-  if await eco; then run signoff_eco $make signoff-eco || status=1; else skip signoff_eco; status=1; fi
-  if await spares; then run signoff_spares $make signoff-spares || status=1; else skip signoff_spares; status=1; fi
-  exit $status
-) &
-signoff_lane=$!
+run revision_synth $make revision-synth &
+synth_lane=$!
 
 (
   status=0
-  run revision_synth $make revision-synth || status=1
-  if await revision; then
-    run signoff_revision $make signoff-revision || status=1
-  else
-    skip signoff_revision
-    status=1
-  fi
-  if await signoff_revision; then
-    run checks_timing $make signoff-checks-timing || status=1
-  else
-    skip checks_timing
-    status=1
-  fi
+  if await spares_groups; then run signoff_release $make signoff-release-database || status=1
+  else skip signoff_release; status=1; fi
+  if await revision_outputs; then run signoff_revision $make signoff-revision || status=1
+  else skip signoff_revision; status=1; fi
+  if await signoff_revision; then run checks_timing $make signoff-checks-timing || status=1
+  else skip checks_timing; status=1; fi
   exit $status
 ) &
-revision_lane=$!
+first_lane=$!
+
+(
+  status=0
+  if await revision_database eco_outputs; then run signoff_eco $make signoff-eco || status=1
+  else skip signoff_eco; status=1; fi
+  if await spares_outputs base_layers; then run signoff_spares $make signoff-spares || status=1
+  else skip signoff_spares; status=1; fi
+  exit $status
+) &
+second_lane=$!
+
+(
+  status=0
+  if await eco_database; then run eco_outputs $make eco || status=1
+  else skip eco_outputs; status=1; fi
+  if await spares_database; then run spares_outputs $make -j2 spares || status=1
+  else skip spares_outputs; status=1; fi
+  if await spares_outputs; then run base_layers $make base-layers base-layers-bad || status=1
+  else skip base_layers; status=1; fi
+  if await revision_database revision_synth spares_outputs; then run revision_outputs $make -j2 revision || status=1
+  else skip revision_outputs; status=1; fi
+  if await revision_outputs; then run checks_layout $make signoff-checks-layout || status=1
+  else skip checks_layout; status=1; fi
+  exit $status
+) &
+outputs_lane=$!
 
 status=0
-run eco $make -j3 eco || status=1
-if await eco; then run spares $make -j3 spares || status=1; else skip spares; status=1; fi
-if await spares; then run base_layers $make base-layers base-layers-bad || status=1; else skip base_layers; status=1; fi
-if await spares revision_synth; then run revision $make -j3 revision || status=1; else skip revision; status=1; fi
-if await revision; then run revision_check $make revision-check || status=1; else skip revision_check; status=1; fi
-if await revision; then run checks_layout $make signoff-checks-layout || status=1; else skip checks_layout; status=1; fi
-wait $signoff_lane || status=1
-wait $revision_lane || status=1
+run eco_database $make $ECO_DIR/eco.odb || status=1
+if await eco_database; then run spares_groups $make $SPARES_DIR/spares.odb || status=1
+else skip spares_groups; status=1; fi
+if await spares_groups; then run spares_database $make spares-database || status=1
+else skip spares_database; status=1; fi
+if await spares_database; then run revision_database $make $REVISION_DIR/eco.odb || status=1
+else skip revision_database; status=1; fi
+if await revision_database; then run revision_check $make revision-check || status=1
+else skip revision_check; status=1; fi
+for lane in $synth_lane $first_lane $second_lane $outputs_lane; do
+  wait $lane || status=1
+done
 mark "end signoff, status $status"
 
 grep -h '^SIGNOFF' "$logs"/signoff_signoff_*.log
