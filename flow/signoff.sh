@@ -77,6 +77,20 @@ skip() {
   echo failed > "$logs/signoff_$1.done"
 }
 
+# after "STAGES" NAME COMMAND...: NAME once every stage in STAGES has ended
+# well, or skipped
+after() {
+  local stages=$1 name=$2
+  shift 2
+  # shellcheck disable=SC2086
+  if await $stages; then
+    run "$name" "$@"
+  else
+    skip "$name"
+    return 1
+  fi
+}
+
 mark "start signoff after the release database"
 
 run revision_synth $make revision-synth &
@@ -84,54 +98,40 @@ synth_lane=$!
 
 (
   status=0
-  if await spares_groups; then run signoff_release $make signoff-release-database || status=1
-  else skip signoff_release; status=1; fi
-  if await revision_outputs; then run signoff_revision $make signoff-revision || status=1
-  else skip signoff_revision; status=1; fi
-  if await signoff_revision; then run checks_timing $make signoff-checks-timing || status=1
-  else skip checks_timing; status=1; fi
+  after spares_groups signoff_release $make signoff-release-database || status=1
+  after revision_outputs signoff_revision $make signoff-revision || status=1
+  after signoff_revision checks_timing $make signoff-checks-timing || status=1
   exit $status
 ) &
 first_lane=$!
 
 (
   status=0
-  if await revision_database eco_outputs; then run signoff_eco $make signoff-eco || status=1
-  else skip signoff_eco; status=1; fi
-  if await spares_outputs base_layers; then run signoff_spares $make signoff-spares || status=1
-  else skip signoff_spares; status=1; fi
+  after "revision_database eco_outputs" signoff_eco $make signoff-eco || status=1
+  after "spares_outputs base_layers" signoff_spares $make signoff-spares || status=1
   exit $status
 ) &
 second_lane=$!
 
 (
   status=0
-  if await eco_database; then run eco_outputs $make eco || status=1
-  else skip eco_outputs; status=1; fi
-  if await spares_database; then run spares_outputs $make -j2 spares || status=1
-  else skip spares_outputs; status=1; fi
-  if await spares_outputs; then run base_layers $make base-layers base-layers-bad || status=1
-  else skip base_layers; status=1; fi
-  if await revision_database revision_synth spares_outputs; then run revision_outputs $make -j2 revision || status=1
-  else skip revision_outputs; status=1; fi
-  if await revision_outputs; then run checks_layout $make signoff-checks-layout || status=1
-  else skip checks_layout; status=1; fi
+  after eco_database eco_outputs $make eco || status=1
+  after spares_database spares_outputs $make -j2 spares || status=1
+  after spares_outputs base_layers $make base-layers base-layers-bad || status=1
+  after "revision_database revision_synth spares_outputs" revision_outputs $make -j2 revision || status=1
+  after revision_outputs checks_layout $make signoff-checks-layout || status=1
   exit $status
 ) &
 outputs_lane=$!
 
 status=0
-run eco_database $make $ECO_DIR/eco.odb || status=1
-if await eco_database; then run spares_groups $make $SPARES_DIR/spares.odb || status=1
-else skip spares_groups; status=1; fi
-if await spares_groups; then run spares_database $make spares-database || status=1
-else skip spares_database; status=1; fi
-if await spares_database; then run revision_database $make $REVISION_DIR/eco.odb || status=1
-else skip revision_database; status=1; fi
-if await revision_database; then run revision_check $make revision-check || status=1
-else skip revision_check; status=1; fi
+run eco_database $make "$ECO_DIR/eco.odb" || status=1
+after eco_database spares_groups $make "$SPARES_DIR/spares.odb" || status=1
+after spares_groups spares_database $make spares-database || status=1
+after spares_database revision_database $make "$REVISION_DIR/eco.odb" || status=1
+after revision_database revision_check $make revision-check || status=1
 for lane in $synth_lane $first_lane $second_lane $outputs_lane; do
-  wait $lane || status=1
+  wait "$lane" || status=1
 done
 mark "end signoff, status $status"
 
