@@ -462,10 +462,9 @@ global_route -end_incremental
 if {[info exists ::env(SPARES_SKIP_ROUTE)]} {
   exit
 }
-# The whole block is routed: with every other net held, the 1,623 nets
-# above left 9 to 11 violations from the fourth to the seventh iteration on
-# route-09's spares (the router could not move a held neighbour), in as much
-# time and memory as the whole block takes (11 minutes and 30 GB for the
-# first iteration).
+# The whole block is routed: with every other net held, the router left 9
+# shorts among these 1,705 nets after its 12 iterations on route-09's spares
+# (it cannot move a held neighbour), in 47 minutes at 31.7 GB, where the
+# whole block routed clean in 28 minutes at 34.8 GB.
 route_eco $dir spares
 write_db $dir/spares.odb
