@@ -36,15 +36,15 @@ proc route_eco {dir tag} {
 # (eco/route_held.py), so the router neither walks the whole block (about 25
 # minutes and 35 GB on this block) nor moves a wire of a net that the ECO
 # never touched. Sign-off's routing check then judges what it left. A metal
-# revision passes M4 as its top layer; clock nets keep the flow's lowest
-# clock layer where the top allows.
+# revision passes M4 as its top layer, and its clock nets then use M2 to M4
+# as the others do; with every layer, clock nets keep the flow's lowest
+# clock layer.
 proc route_held {dir tag out top_layer} {
   write_db $dir/${tag}_unrouted.odb
   write_def $dir/${tag}_unrouted.def
-  set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-  set clock_bottom $::env(MIN_CLOCK_LAYER)
-  if {[[[ord::get_db_tech] findLayer $clock_bottom] getRoutingLevel] > $top} {
-    set clock_bottom $::env(MIN_ROUTING_LAYER)
+  set clock_bottom $::env(MIN_ROUTING_LAYER)
+  if {$top_layer eq $::env(MAX_ROUTING_LAYER)} {
+    set clock_bottom $::env(MIN_CLOCK_LAYER)
   }
   set log $dir/logs/${tag}_route_held.log
   exec openroad -python -no_splash -threads $::env(ROUTE_THREADS) -exit eco/route_held.py \

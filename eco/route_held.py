@@ -88,6 +88,31 @@ with open(args.nets, "w") as f:
 if not routed:
     sys.exit("route_held: no net to route")
 
+# Guides above the top layer
+# The global router routes again only the nets whose pins changed, so a net
+# that an ECO routes again for another reason keeps its old guides, and
+# those can reach above the layers that the ECO may use: on route-10 a clock
+# leaf net over the revision's groups, routed on M4 and below, had one M5
+# box at a via, and the router stopped on it (DRT-0155). Such a box, or its
+# via layer, is put on the top layer.
+top = db_tech.findLayer(args.signal_layers.split("-")[1])
+lowered = 0
+for net in routed:
+    for guide in list(net.getGuides()):
+        layer = guide.getLayer()
+        via = guide.getViaLayer()
+        high_layer = layer.getRoutingLevel() > top.getRoutingLevel()
+        high_via = via is not None and via.getRoutingLevel() > top.getRoutingLevel()
+        if not (high_layer or high_via):
+            continue
+        new = odb.dbGuide.create(net, top if high_layer else layer, top if high_via else via,
+                                 guide.getBox(), guide.isCongested())
+        new.setIsJumper(guide.isJumper())
+        new.setIsConnectedToTerm(guide.isConnectedToTerm())
+        odb.dbGuide.destroy(guide)
+        lowered += 1
+log(f"{lowered} guides of the nets to route lowered to {top.getName()}")
+
 # Pin access
 # The router crashed writing its access points over the ones that the
 # database kept from the flow's routing (odb::dbITerm::setAccessPoint), so
