@@ -85,11 +85,12 @@ SPARES_SIGNOFF_OUT    ?= build/signoff/rangeley_eia_spares
 
 # The release database is built first; flow/signoff.sh then runs the ECOs,
 # the base-layer checks, the four sign-off runs and the project's checks in
-# lanes, on a schedule that keeps the machine's memory (see the script). The
-# revision's sign-off applies the release bars. Each stage's start and end
-# are in $(LOGS)/signoff_timeline.txt.
+# lanes, on a schedule that keeps the machine's memory (see the script).
+# Each stage's start and end are in $(LOGS)/signoff_timeline.txt.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for
-# a run that makes the release of record.
+# a run that makes the release of record; make release, which compares its
+# figures with that record, then applies the release bars in a run of its
+# own (signoff refuses --release with --record).
 SIGNOFF_RECORD ?=
 .PHONY: signoff-release-database signoff-eco signoff-spares signoff-revision revision-synth
 signoff: final
@@ -108,7 +109,7 @@ signoff-spares:
 	signoff run $(SPARES_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SPARES_SIGNOFF_OUT)
 
 signoff-revision:
-	signoff run $(REVISION_CONFIG) --release $(SIGNOFF_RECORD) --out $(REVISION_SIGNOFF_OUT)
+	signoff run $(REVISION_CONFIG) $(SIGNOFF_RECORD) --out $(REVISION_SIGNOFF_OUT)
 
 # Release: the release bars on the database that make signoff left, where an
 # open item fails too

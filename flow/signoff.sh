@@ -13,8 +13,8 @@
 #   outputs lane:   each database's netlist, GDS, picture and timing, the
 #                   base-layer checks, then the project's layout checks
 #   first lane:     the release database's sign-off once the spares are
-#                   routed, then the revision's with the release bars, then
-#                   the project's timing checks on its parasitics
+#                   routed, then the revision's, then the project's timing
+#                   checks on its parasitics
 #   second lane:    the hold ECO's sign-off once the revision is routed, then
 #                   the spares database's
 #   The patched RTL's synthesis, for the revision's sign-off, runs first.
