@@ -710,8 +710,9 @@ database, as eco/revision.tcl does for metal revision 1:
    the used pins off the tie net, connect them, destroy the wires of every
    net whose pins changed, and close the incremental routing. Then route
    with every other net held (eco/route_held.py): the nets without a wire
-   are routed, nets with wires near them stay ordinary routed nets, and all
-   others are special for the run and get their wires back unchanged.
+   are routed, and every other net, unread ports too, is special for the run
+   (its wire's shapes as special boxes of type COREWIRE) and gets its wire
+   back unchanged. Sign-off's routing check judges the result.
 3. Sign the database off with a configuration whose [frozen] table keeps
    ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``
    against the spares database, and lists the layers that must not change

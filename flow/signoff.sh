@@ -2,21 +2,20 @@
 # The stages of make signoff after the release database (flow/signoff.mk)
 #
 # The ECOs build one database after another; the rest runs beside them in
-# lanes, on a schedule set by memory. On this block a sign-off run takes
-# about 40 minutes, the held routing of a hold ECO or of the revision about
-# 10 GB, the spares ECO's whole-block routing about 35 GB, and the machine
-# has 47 GB. So the spares routing runs with only small jobs beside it, at
-# most one sign-off runs beside an ECO's routing, and at most two sign-offs
-# run at once.
+# lanes, on a schedule set by memory. The machine has 47 GB. A sign-off run
+# of this block takes about 30 minutes and up to about 23 GB (two side by
+# side reached 46 GB in route-10 and were killed), the held routing of a
+# hold ECO or of the revision about 10 GB, and the spares ECO's whole-block
+# routing about 35 GB. So the sign-offs run one at a time, none beside the
+# spares routing, and the revision's comes second, since the project's
+# timing checks take its parasitics.
 #   ECO lane:       hold ECO, spares ECO and its hold pass, revision, and
 #                   the revision's spare and base-layer check
 #   outputs lane:   each database's netlist, GDS, picture and timing, the
 #                   base-layer checks, then the project's layout checks
-#   first lane:     the release database's sign-off once the spares are
-#                   routed, then the revision's, then the project's timing
-#                   checks on its parasitics
-#   second lane:    the hold ECO's sign-off once the revision is routed, then
-#                   the spares database's
+#   sign-off lane:  the release database's once the spares are routed, the
+#                   revision's, the hold ECO's, the spares database's
+#   timing lane:    the project's timing checks on the revision's parasitics
 #   The patched RTL's synthesis, for the revision's sign-off, runs first.
 # Each stage writes its log to LOGS/signoff_NAME.log and a line to
 # LOGS/signoff_timeline.txt when it starts and ends. A stage that waits for
@@ -100,18 +99,16 @@ synth_lane=$!
   status=0
   after spares_groups signoff_release $make signoff-release-database || status=1
   after revision_outputs signoff_revision $make signoff-revision || status=1
-  after signoff_revision checks_timing $make signoff-checks-timing || status=1
-  exit $status
-) &
-first_lane=$!
-
-(
-  status=0
-  after "revision_database eco_outputs" signoff_eco $make signoff-eco || status=1
+  after eco_outputs signoff_eco $make signoff-eco || status=1
   after "spares_outputs base_layers" signoff_spares $make signoff-spares || status=1
   exit $status
 ) &
-second_lane=$!
+signoff_lane=$!
+
+(
+  after signoff_revision checks_timing $make signoff-checks-timing
+) &
+timing_lane=$!
 
 (
   status=0
@@ -130,7 +127,7 @@ after eco_database spares_groups $make "$SPARES_DIR/spares.odb" || status=1
 after spares_groups spares_database $make spares-database || status=1
 after spares_database revision_database $make "$REVISION_DIR/eco.odb" || status=1
 after revision_database revision_check $make revision-check || status=1
-for lane in $synth_lane $first_lane $second_lane $outputs_lane; do
+for lane in $synth_lane $signoff_lane $timing_lane $outputs_lane; do
   wait "$lane" || status=1
 done
 mark "end signoff, status $status"

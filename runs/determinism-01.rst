@@ -101,9 +101,13 @@ Whether detailed routing at a pinned 8 threads repeats by itself could not
 be told from earlier runs, since their inputs differed. A rerun of route-08's
 detailed routing on its own ``7_1_groute.odb`` was stopped by the kernel's
 out-of-memory killer after 30 minutes (34.4 GB), while other jobs shared the
-machine, and gave no answer. It was not repeated in this session, since a
-second 35 GB routing could not run beside route-09. The next ``make
-signoff`` from a clean checkout answers it: its ``7_1_groute.odb`` will equal
-route-09's, so its ``7_route.odb`` shows whether the router repeats. The
-cell decisions after detailed routing no longer depend on it, since make
-replays them from eco/lists.
+machine, and gave no answer.
+
+route-10 (runs/route-10.rst), a clean clone of a later commit with the same
+flow scripts, answered it. Its ``7_1_groute.odb`` equals route-09's, and so
+do its ``7_route.odb``, written by detailed routing at 8 threads, and its
+``final.odb`` (``cmp`` on the two files found no difference), with the same
+violation count after every iteration in both routers' logs. At a pinned
+8 threads the router repeats, and the whole flow up to the release
+database now does. The cell decisions after detailed routing are replayed
+from eco/lists in any case.
