@@ -23,20 +23,27 @@ ECO, and signed off all three (see `Sign-off`_).
 Note that route-08's base layers cannot be made again from the repository,
 because the flow's cell mirroring did not repeat from run to run, so no
 metal revision can be made against them. The flow now repeats, and run
-route-09 rebuilt release 2.2 with it (runs/route-09.rst). Its base layers are
-the record for metal revisions, but it has not been signed off yet. A chip
-that is to take metal revisions of this block should take release 2.2 as
-the next ``make signoff`` rebuilds and signs it off from route-09's lists,
-not route-08's GDS. route-09's databases equal route-08's up to global
-placement, so the outline, pins, pin order and power grid are the same;
-its LEF has not been written yet.
+route-09 rebuilt release 2.2 with it (runs/route-09.rst). Run route-10
+(runs/route-10.rst) rebuilt the same base layers from route-09's committed
+lists (the base-layer check passed against the record) and signed off the
+release, hold ECO, spares and revision databases, though not in one
+``make signoff``. A chip that is to take metal revisions of this block
+should take release 2.2 as route-10 built it (its spares database), not
+route-08's GDS. Its routing differs from route-09's, since the hold ECOs
+now route their own nets with every other net held. route-10's databases
+equal route-08's up to global placement, so the outline, pins, pin order
+and power grid are the same.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the spares database
-(build/spares/eco.odb, see `Spare cells and metal-only changes`_) into
-build/views.
+``make views`` writes every view from the revision's database
+(build/revision/eco.odb, metal revision 1 on the spares database, see
+`Spare cells and metal-only changes`_) into build/views, with the
+parasitics of its sign-off run. For release 2.2 the same targets take
+``ODB=build/spares/eco.odb GDS=build/spares/eco.gds
+VIEWS_SPEF_DIR=build/signoff/rangeley_eia_spares/parasitics``; route-10
+wrote only the revision's views.
 Each Liberty view and each timing report is written in an OpenROAD session of
 its own, with one corner loaded, on sign-off's own SPEF of that corner.
 
@@ -754,6 +761,17 @@ with the figures below, scan shift through all 16 chains of the spares
 netlist, the four-state reset simulations of the synthesized and spares
 netlists, and the read-back of the Liberty views (see `Hand-off views`_;
 runs/route-08.rst).
+
+Run route-10 rebuilt release 2.2 from the committed lists (runs/route-10.rst)
+and signed off its four databases, each with SIGNOFF PASS: the release
+database (28 checks passed), the hold ECO's (29, hold +10.7 ps at FF), the
+spares database (29, hold +10.6 ps at FF against the 10 ps goal, setup
++8.2 ps) and metal revision 1 (29, M5 and above frozen). The stages after
+the revision's routing ran by their own make targets, not in one ``make
+signoff``. On the revision's database the clock check read clk_dp
+insertion up to 323.0 ps (gen4), 325.8 ps (gen3) and 328.1 ps (shift) at SS
+and skew 62.0 ps at SS, and the Liberty views agreed with the flat block
+within 1.9 ps.
 
 .. list-table::
    :header-rows: 1

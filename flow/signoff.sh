@@ -3,7 +3,7 @@
 #
 # The ECOs build one database after another; the rest runs beside them in
 # lanes, on a schedule set by memory. The machine has 47 GB. A sign-off run
-# of this block takes about 30 minutes and up to about 23 GB (two side by
+# of this block takes about 30 minutes and up to about 26 GB (two side by
 # side reached 46 GB in route-10 and were killed), the held routing of a
 # hold ECO or of the revision about 10 GB, and the spares ECO's whole-block
 # routing about 35 GB. So the sign-offs run one at a time, none beside the

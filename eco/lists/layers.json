@@ -3,32 +3,32 @@
  "database": "the spares database (build/spares/eco.odb)",
  "layers": {
   "M1": {
-   "shapes": 301202,
-   "digest": "fbb020b4f38fae0de03dac66a7efbb29d99d32f58b3fcaf774baf161be7e6347"
+   "shapes": 301204,
+   "digest": "5f6fb652235757e4f72dc4f61d581b72a15e5d56aff909185209d44427892dc0"
   },
   "M2": {
-   "shapes": 1282821,
-   "digest": "a5e469488df79e7722b79c940805f7efb8b5cc5b6f37be9efc9bb1578c632aea"
+   "shapes": 1282777,
+   "digest": "552e00ee4485e61a858b3243ea0ee8bc2af7df5cc4d86a8283200ac9e6d6b72c"
   },
   "M3": {
-   "shapes": 1050410,
-   "digest": "9cb51250ebc40e7d6f7d8f703461f21e5ffcb29558ad1481db199689f1f9bb58"
+   "shapes": 1050536,
+   "digest": "92ce64210b270e98cd06842aef4c9ad539de51990dd987f1cd8cd45d4c0c9538"
   },
   "M4": {
-   "shapes": 237583,
-   "digest": "fe832f30e2de8bf936e6af24c24d2c21b5e1b6c03f06b9b84d4014c1d9151468"
+   "shapes": 237848,
+   "digest": "b6fb6afba6be656e25ccf312ed074db44d21d65a95fbad582bcccf7c7fa20612"
   },
   "M5": {
-   "shapes": 69348,
-   "digest": "01e6bd6f4983d66cff6fd737e4e585d8b2d19fd96cd5eb6789a8dc73d43dd671"
+   "shapes": 69492,
+   "digest": "21884ee4fff8495679ed73485d4b383f554951639df26cd8a4c08e4d39f0ec1e"
   },
   "M6": {
-   "shapes": 16998,
-   "digest": "a68aa63840a320ef6fc20d71bb2f56fc4aa6108b7e151c2df95bb7f97a6662e6"
+   "shapes": 17094,
+   "digest": "5a8a3827e52da38b98a25349aa51eea5c7557400949cc1c860365df415d67ee0"
   },
   "M7": {
-   "shapes": 6510,
-   "digest": "659981b30cc3c772392ee65554f7b91fe72a9d5b525bb7c87b2293728349972c"
+   "shapes": 6534,
+   "digest": "597183e9a9f10f594f62fa13b7f5b2b80752ba2b4cf8c3e16dc01028bb003cc9"
   },
   "M8": {
    "shapes": 3685,
@@ -39,28 +39,28 @@
    "digest": "3de1642ce4aad427684a22703f01c6ae3afe6f0057edce6d0eae856a7fdfec48"
   },
   "V1": {
-   "shapes": 298283,
-   "digest": "92d651af064ad0d7072b077faa724aac46d54fe985d755e414c799fc1642310b"
+   "shapes": 298285,
+   "digest": "0905401c489876f225ce670fbfca297baa9ea0d477e1dd8ef61c90330610f8ff"
   },
   "V2": {
-   "shapes": 547163,
-   "digest": "24886144e8f9c07d628f59a947135ae7893602a53c73d1da3514d79a362fad18"
+   "shapes": 547135,
+   "digest": "875b6ac094121e00b8faa3dddd18b4358a5d77bf17e7b12934c58359120a1d05"
   },
   "V3": {
-   "shapes": 120680,
-   "digest": "2ecd2bc791f056b093d05347b700f76d5f1378eabc3823f1a20d5ad83df1e536"
+   "shapes": 120793,
+   "digest": "313ca9a013d07b0c6b2dbee26fc4311683216788a8871c3c170bb1789663f118"
   },
   "V4": {
-   "shapes": 44971,
-   "digest": "4a5f8733f13a780187c5805648a2300fc5f7d3d8799c89f98359124b76c463a1"
+   "shapes": 45023,
+   "digest": "eb2eb00f827ed2db9ccc7b00ab5a4e14d862a7400b32ddf5724db01215bcc569"
   },
   "V5": {
-   "shapes": 9595,
-   "digest": "90d794adf5ea693a9a6bfeef8e6028ef78f1dc6a607e9fba8731bd9ad20dbfff"
+   "shapes": 9641,
+   "digest": "01360ebb8dc041f489727a15fdbcd7518bd891aea5950139a6406b0080cac7b4"
   },
   "V6": {
-   "shapes": 3492,
-   "digest": "4c20833ca8208e3e5b545220a2b79615e5c2f62d5f9e5c2fb478931f5c1e45ba"
+   "shapes": 3508,
+   "digest": "6a1dc8b01b5617b08754e6201fa059c1084263a2c3bb9bdae7c6f5e2ef9793f5"
   },
   "V7": {
    "shapes": 2420,

@@ -8,16 +8,18 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Routed block of release 2.2 (run route-08): cells coloured by lane and shared logic, the spare cell groups in red, the hold ECO's delay cells in magenta, macros, pins and the top clock levels](runs/route-08-map.png)
+![Metal revision 1 on the rebuilt base layers of release 2.2 (run route-10): cells coloured by lane and shared logic, the spare cell groups in red, the two groups that the revision uses in green, the hold ECOs' delay cells in magenta, macros, pins and the top clock levels](runs/route-10-map.png)
 
-The picture is drawn from the spares database's eco.def of run route-08 by
-flow/layout_map.py (`make spares`, build/spares/eco_map.png). Each lane's cells have their own colour, the 117 spare
-cell groups are the red marks and the delay cells of both hold passes the
-magenta squares (both drawn larger than they are), the capture banks (B0 to
-B3) and pattern tables stand in the macro band above the lanes, the PHY pins
-run along the south edge and AHB-Lite, reset and scan along the north edge,
-and the black lines are clk_dp from the clock mux at the die's centre down to
-the third buffer level.
+The picture is drawn from the revision database's eco.def of run route-10
+by flow/layout_map.py (`make revision`, build/revision/eco_map.png). Each
+lane's cells have their own colour, the 117 spare cell groups are the red
+marks, the revision's cells in spare_g074 and spare_g064 the green ones
+beside the shared logic, and the delay cells of both hold passes the
+magenta squares (all drawn larger than they are), the capture banks (B0 to
+B3) and pattern tables stand in the macro band above the lanes, the PHY
+pins run along the south edge and AHB-Lite, reset and scan along the north
+edge, and the black lines are clk_dp from the clock mux at the die's centre
+down to the third buffer level. Revision 1 is not released (see Status).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -32,44 +34,61 @@ frozen at commit d5a2fdb.
 Release 2.3 is to be the block's first metal-only change: a read-only
 REVISION register at 0x000C that reads 1, built from two spare groups on the
 base layers of release 2.2 (doc/interface.rst; doc/specification.rst,
-"Metal revisions"; review rows R-1 to R-8 in doc/design_review.rst). This
-commit holds the plan, the RTL and bench patches that make applies to a
-copy (eco/revision_rtl.patch, eco/revision_tb.patch), the ECO
-(eco/revision.tcl, `make revision`), its sign-off configuration
-(signoff/rangeley_eia_rev1.toml, frozen base_layers, pins, pin order,
-outline, clock tree and layers M5 to M9 and V4 to V8 against the spares
-database, the 10 ps hold goal) and a `make signoff` that builds and signs
-off four databases. **Release 2.3 is not released**: no `make signoff`
-has run with these scripts, and `make release` has not run. What has run (runs/revision-01.rst):
+"Metal revisions"; review rows R-1 to R-8 in doc/design_review.rst). The
+plan, the RTL and bench patches that make applies to a copy
+(eco/revision_rtl.patch, eco/revision_tb.patch), the ECO (eco/revision.tcl,
+`make revision`), its sign-off configuration (signoff/rangeley_eia_rev1.toml:
+frozen base_layers, pins, pin order, outline, clock tree and layers M5 to M9
+and V4 to V8 against the spares database, the 10 ps hold goal) and a `make
+signoff` that builds and signs off four databases are committed.
+**Release 2.3 stays open**: its revision database passed sign-off and the
+release bars in route-10, but the one `make signoff` within 5 hours that
+the release asks for has not run to its end.
 
-- The patched bench passes all 12 runs on the patched RTL, and fails on the
-  frozen RTL on REVISION reads alone (`make revision-bench`, `make
-  revision-bench-frozen-rtl`). CI runs it beside the frozen bench.
-- On route-08's spares database, eco/revision.tcl found its nets and two
-  free groups (spare_g074, spare_g064), and signoff's equiv and structure
-  passed on the edited netlist against the patched RTL's synthesis. Its
-  held routing of the 17 touched nets on M2 to M4 left no router violation
-  in 3.5 minutes, changed only M1 to M4 and V1 to V3, and passed sign-off's
-  routing check.
-- On route-09's spares database, the base layers of record, route-09 had
-  routed register_read_data[0] and [1] on M5, so the ECO takes bit 0 at the
-  OR input of its AO21 driver and bit 1 at the C input of the slave's AO221
-  with the register select ANDed in, and routes again the nets over its two
-  groups that stay below M5. It then routed its 47 nets with no router
-  violation in 4 minutes, using ten spare cells (runs/revision-01.rst,
-  runs/revision-01-map.png). `make revision-check` passed: the base layers
-  equal route-09's record, and the spare check passes with 115 complete
-  groups free, though 195 registers of the shared logic around the slave
-  lost their only group within 20 um to the two used groups. It changes
-  M1 to M4 and V1 to V3 only, and `signoff run
-  signoff/rangeley_eia_rev1.toml --record` on it gave **SIGNOFF PASS** (29
-  passed; frozen base layers and layers M5 and up, equiv against the
-  patched RTL, setup +9.2 ps, hold +11.8 ps). That is one sign-off of this
-  database, not `make signoff` or the release bars.
+Run route-10 (runs/route-10.rst) is a `make signoff SIGNOFF_RECORD=--record`
+in a clean clone, started at 12:02:40 on 2026-12-27:
 
-route-09's figures come from commit a5b4105 (the flow) and commit 667adbc
-with eco/route.tcl as committed in ae2cf6f (the hold and spares ECOs), and
-the revision's on route-09 from commit 1e66a87.
+- The flow repeats: every database from synthesis to ``final.odb``, detailed
+  routing at 8 threads included, equals route-09's byte for byte
+  (runs/determinism-01.rst). The replayed lists gave release 2.2's base
+  layers: `make base-layers` PASS against the record (226,450 instances,
+  digest 1a84e516...), and `make base-layers-bad` failed as it must; `make
+  lists-record` wrote the same four lists again.
+- The hold ECO and the spares' hold pass now route their own nets with
+  every other net held (283 nets in 6.5 minutes at about 10 GB, and 33 in
+  2.5 minutes, against 25 minutes and 35 GB for each whole-block route in
+  route-08). The spares ECO still routes the whole block (28 minutes): held,
+  its 1,705 nets kept 9 shorts after 12 iterations.
+- SIGNOFF PASS on the release database (28 passed, setup +8.7 ps, hold
+  +5.4 ps at FF before the hold ECO) and on the spares database (29 passed,
+  frozen against the hold ECO's database, setup +8.2 ps, hold +10.6 ps at
+  FF against the 10 ps goal), and, run after make signoff by the same
+  targets, on the hold ECO's database (29 passed, setup +8.8 ps, hold
+  +10.7 ps) and on the revision's (29 passed: frozen base layers, pins,
+  pin order, outline, clock tree and M5 to M9 and V4 to V8 against the
+  spares database, equiv against the patched RTL, setup +8.2 ps, hold
+  +10.6 ps at FF). The revision changed M1 to M4 and V1 to V3 only, used
+  10 cells of spare_g074 and spare_g064, and left 115 complete groups free;
+  the project's checks passed on its database (floorplan, spare check and
+  its bad input, scan shift through 16 chains, four-state simulations,
+  clock check, views read back within 1.9 ps).
+  `make release` on the revision's database then gave **SIGNOFF PASS**
+  under the release bars (30 passed, its figures within 2% of the record
+  that the sign-off had written).
+- make signoff itself ended with status 1: the revision's routing stopped on
+  a one-box M5 guide of a clock leaf net over its groups (DRT-0155; fixed
+  in 595f41f, held routing lowers such guides), and the revision's and the
+  hold ECO's sign-offs, run after it by the same make targets, were first
+  killed for memory when they ran side by side (46 GB). make signoff now
+  runs its sign-offs one at a time (ef7d477); that schedule has not run.
+  Summed from route-10's measured stages it would end in about
+  4 hours 40 minutes from a clean checkout, against the 5 hours; that is an
+  estimate, not a measurement.
+
+The figures of route-10 come from commits baa89d9 and b23d20b (the flow,
+the ECOs up to the spares database and two sign-offs), 595f41f (the
+revision's database) and 8fd3f40 (the revision's and the hold ECO's
+sign-offs and `make release`).
 
 ### Base layers of record: release 2.2 moves to route-09
 
@@ -85,9 +104,11 @@ swaps, the hold ECO's delay cells, the spares ECO's hold pass, and a record
 of the spares database's base layers and routing layers). make replays a
 committed list instead of timing again, and `make base-layers` compares the
 rebuilt spares database with the record (`make base-layers-bad` moves one
-delay cell by a site and must fail). route-09's databases have not been
-signed off: the next `make signoff` rebuilds them from the lists and signs
-them off.
+delay cell by a site and must fail). route-10 rebuilt those base layers
+exactly from the lists and signed its databases off (above). Its routing
+layers differ from route-09's, since the hold ECOs now route with every
+other net held, so the routing-layer record (eco/lists/layers.json) is
+route-10's spares database from now on.
 
 ### Release 2.2: spare cells (run route-08, SIGNOFF PASS)
 
@@ -122,7 +143,8 @@ sign-off's frozen check with base_layers, pins and outline against the
 spares database passed: no cell added, removed, moved or resized.
 
 The figures below come from route-08's sign-off of the spares database, at
-commit a6bae4d, unless the row says otherwise. Later commits add records,
+commit a6bae4d, unless the row says otherwise; route-10's, on the rebuilt
+base layers, are in the Release 2.3 section above and runs/route-10.rst. Later commits add records,
 the spare-fix simulation (called from `make ci`) and a DRC window count, and
 change no script or recipe that `make signoff` runs.
 
@@ -202,36 +224,36 @@ route-08, one `make signoff` from a clean checkout, gives SIGNOFF PASS for
 the rebuilt release database, the hold ECO's database and the spares
 database (11.8 ps of hold at FF against the 10 ps margin), and `make
 release` gives SIGNOFF PASS on the spares database. Also closed: the cause
-of the layouts that did not repeat, and a flow that repeats up to detailed
-routing.
+of the layouts that did not repeat, a flow that repeats up to the release
+database (detailed routing at 8 threads included, route-10 against
+route-09), and base layers of release 2.2 that make rebuilds exactly from
+committed change lists (route-10).
 
 Open, or known and left as it is:
 
 - Release 2.3 as asked is open: one `make signoff` from a clean checkout
-  within 5 hours that rebuilds release 2.0's database, the hold ECO, the
-  spares ECO and the revision from route-09's lists, passes the base-layer
-  check against route-09's record, and gives SIGNOFF PASS for all four
-  configurations, and `make release` on the revision configuration. None of
-  that has run. The new `make signoff` signs each database off beside the
-  next stage, but the hold and spares ECOs still route the whole block
-  (25 minutes and 35 GB each, three times), and a sign-off beside one of
-  those routings would not fit in memory; the 5 hours are not yet met or
-  measured.
+  within 5 hours that rebuilds the four databases from the lists, passes
+  the base-layer check and gives SIGNOFF PASS for all four configurations,
+  and `make release` on the revision configuration. route-10 did all of it
+  but in one make: make signoff stopped at the revision's routing (fixed),
+  and the stages after it ran by their own targets in the same build, two
+  sign-offs of them killed for memory once and run again one at a time
+  (runs/route-10.rst). The one-at-a-time schedule of ef7d477 has not run
+  from a clean checkout, and its 5 hours are an estimate from route-10's
+  stages, with little room: four sign-offs of about 30 minutes each run in
+  a row after the spares ECO.
+- A sign-off run of this block takes up to about 26 GB (route-10, sampled every 30 s), so
+  two cannot run side by side on this 47 GB machine, and one beside the
+  spares ECO's whole-block routing (35 GB) cannot either.
 - Routing an ECO's own nets with every other net held (eco/route_held.py)
-  is used for the metal revision only, whose wires must stay below M5. On
-  route-08's hold ECO its first form broke corner spacing on M2 and M3 19
-  times, because the router reads held boxes of shape type NONE half a width
-  longer at each end; they are now COREWIRE boxes, and the revision routed
-  so on route-08's spares database passed sign-off's routing check with M5
-  and above unchanged (runs/revision-01.rst). It has not been tried again on
-  an ECO of hundreds of nets, so the hold and spares ECOs, which could use
-  it to save their 25-minute whole-block routes, still route the whole
-  block.
-- Whether detailed routing at 8 threads repeats by itself is not yet known:
-  a rerun of route-08's on its own input was killed for memory
-  (runs/determinism-01.rst). The next `make signoff` answers it against
-  route-09. The cell decisions after detailed routing no longer depend on
-  it.
+  serves the hold ECO, the spares' hold pass and the revision. Held boxes
+  are of shape type COREWIRE, since the router reads NONE boxes half a width
+  longer at each end (19 corner-spacing misses on route-08's hold ECO);
+  guides above the ECO's top layer on the nets it routes are lowered to it
+  (route-10's revision). The spares ECO, whose 1,500 nets over the groups
+  need their neighbours to move, routes the whole block; held, it kept 9
+  shorts after 12 iterations (runs/route-10.rst). `make spares-trial` now
+  routes held too and has not run since.
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
@@ -240,7 +262,10 @@ Open, or known and left as it is:
   pass (route-08; spares-01 read +10.7, 10.1 and +11.6 ps). Endpoints that a
   pass leaves alone can move by a ps or two when their drivers' nets are
   routed again, and routing the spares' leaf nets moves clock arrivals, so
-  the second pass is needed, not a formality.
+  the second pass is needed, not a formality. In route-10, with both
+  passes replayed from route-09's lists and their nets routed held, sign-off
+  read +10.7 ps on the hold ECO's database and +10.6 ps on the spares and
+  revision databases: 0.6 ps above the goal.
 - A metal-only fix that uses a group beside an SRAM bank can need up to
   about 35 um of wire round the bank on M2 to M4, since the spare reach is
   measured straight (doc/design_review.rst, S-4). The enable register of
@@ -263,10 +288,11 @@ Open, or known and left as it is:
 - The incremental global router failed inside the main flow's repair
   sessions (GRT-0229) and in a swap callback, so the repairs on the global
   route still route every net again. It works in the ECOs, which open it
-  before their edits on the routed database. The hold and spares ECOs'
-  detailed routing still walks the whole design (19 to 28 minutes, 35 GB), and the router
+  before their edits on the routed database. The spares ECO's detailed
+  routing still walks the whole design (28 minutes, 35 GB), and the router
   stopped on DRT-1231 at a scan-enable pin away from any new cell twice in
-  spares-01 and once in route-08's hold ECO, which a second attempt routed.
+  spares-01 and once in route-08's hold ECO (both whole-block routes), which
+  a second attempt routed.
 - The worst setup path (+13.0 ps at SS in route-08, +7.8 ps in spares-01) is the register read from
   access_address in the shared access logic to each lane's response data,
   a long path whose wires change with every detailed route.
@@ -329,8 +355,8 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make revision-bench`, `make revision-bench-frozen-rtl` | the patched bench on the patched RTL, and on the frozen RTL, where it must fail on REVISION alone |
 | `make base-layers`, `make base-layers-bad` | the rebuilt spares database's base layers against eco/lists/base_layers.txt, and the same with one delay cell moved by a site, which must fail |
 | `make lists-record` | copies the change lists and the base-layer and routing-layer records of the databases just built into eco/lists, for a release to commit |
-| `make signoff` | everything above from a clean checkout: the release database, the hold ECO, the spares ECO and the revision, each signed off on its own configuration beside the next stage, the base-layer checks, and the project's own checks on the revision's database |
-| `make release` | `signoff run --release` of the revision configuration on the database that `make signoff` left: the release bars, where an open item fails too |
+| `make signoff` | everything above from a clean checkout: the release database, then (flow/signoff.sh) the hold ECO, the spares ECO and the revision one after another, their outputs, the base-layer checks and the project's own checks beside them, and the four sign-offs one at a time as their databases are ready; `SIGNOFF_RECORD=--record` writes their figures to runs/signoff.csv; each stage's start and end in build/flow/logs/signoff_timeline.txt |
+| `make release` | `signoff run --release` of the revision configuration on the database that `make signoff` left: the release bars, where an open item fails too, and its figures against the record |
 | `make signoff-checks` | floorplan check, spare check and its bad input, clock check, scan shift and four-state simulations, hand-off views and their read-back |
 | `make views` | LEF, Liberty per mode and corner, netlist, SPEF, SDCs, pin order and timing reports of the spares database in build/views |
 | `make views-check` | each Liberty view timed as a cell against the flat block, interface by interface; `make views-bad` writes a view that it must fail |
@@ -358,6 +384,11 @@ minutes of detailed routing), the hold ECO 53 minutes, the three sign-offs
 detailed routes of 25 minutes at 35 to 36 GB), and the project's checks 37
 minutes beside `make release` (33 minutes, 14.9 GB). In route-09 the flow to
 the release database took 2 hours 17 minutes beside a second run of the
-flow up to the global route (54 minutes of detailed routing, 34.6 GB). A
-`make signoff` with four databases that replays the change lists has not
-run yet. Start it at the beginning of a working session.
+flow up to the global route (54 minutes of detailed routing, 34.6 GB). In
+route-10 it took 2 hours 12 minutes (57 minutes of detailed routing, the
+global route slowed by trials beside it), the hold ECO 7.6 minutes, the
+spares ECO 32 minutes (35 GB), its hold pass 3 minutes, the revision 5.4
+minutes, and a sign-off run 27 to 30 minutes alone at up to 26 GB; two
+sign-offs side by side reached 46 GB and were killed (runs/route-10.rst).
+Start `make signoff` at the beginning of a working session, with nothing
+else on the machine.
