@@ -8,7 +8,9 @@
 # hold ECO or of the revision about 10 GB, and the spares ECO's whole-block
 # routing about 35 GB. So the sign-offs run one at a time, none beside the
 # spares routing, and the revision's comes second, since the project's
-# timing checks take its parasitics.
+# timing checks take its parasitics. The outputs run one job at a time, so
+# that the first sign-off (up to 24 GB early on) and the revision's held
+# routing (about 13 GB with its session) have room beside them.
 #   ECO lane:       hold ECO, spares ECO and its hold pass, revision, and
 #                   the revision's spare and base-layer check
 #   outputs lane:   each database's netlist, GDS, picture and timing, the
@@ -113,9 +115,9 @@ timing_lane=$!
 (
   status=0
   after eco_database eco_outputs $make eco || status=1
-  after spares_database spares_outputs $make -j2 spares || status=1
+  after spares_database spares_outputs $make spares || status=1
   after spares_outputs base_layers $make base-layers base-layers-bad || status=1
-  after "revision_database revision_synth spares_outputs" revision_outputs $make -j2 revision || status=1
+  after "revision_database revision_synth spares_outputs" revision_outputs $make revision || status=1
   after revision_outputs checks_layout $make signoff-checks-layout || status=1
   exit $status
 ) &
