@@ -174,7 +174,8 @@ side up to 41 GB, and the revision's and the hold ECO's side by side
 reached 46 GB at 15:59, when the kernel killed a python3 process of about
 10 GB in the revision's; the hold ECO's lost one at 16:03, beside the
 processes started after that failure. make signoff now runs its sign-offs one
-at a time (commit ef7d477): the release database's once the spares are
+at a time (commits ef7d477 and c1ffb23, which also runs the outputs one
+job at a time): the release database's once the spares are
 routed, then the revision's, the hold ECO's and the spares database's, with
 the timing checks after the revision's. Summed from route-10's stage
 times (the flow to 14:15, the ECOs to 15:08 with the revision's 5.4 and 7.7
@@ -324,6 +325,6 @@ Not run
 -------
 
 - One ``make signoff`` from a clean checkout to its end: route-10's stopped
-  at the revision, and the one-at-a-time schedule of ef7d477 has not run.
+  at the revision, and the one-at-a-time schedule of ef7d477 and c1ffb23 has not run.
 - The spares ECO's trial (``make spares-trial``), which now routes held.
 - Another draw of the DRC windows or of the mutants (``--seed``).

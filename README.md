@@ -80,7 +80,8 @@ in a clean clone, started at 12:02:40 on 2026-12-27:
   in 595f41f, held routing lowers such guides), and the revision's and the
   hold ECO's sign-offs, run after it by the same make targets, were first
   killed for memory when they ran side by side (46 GB). make signoff now
-  runs its sign-offs one at a time (ef7d477); that schedule has not run.
+  runs its sign-offs one at a time (ef7d477, with its outputs one job at a
+  time from c1ffb23); that schedule has not run.
   Summed from route-10's measured stages it would end in about
   4 hours 40 minutes from a clean checkout, against the 5 hours; that is an
   estimate, not a measurement.
@@ -238,7 +239,7 @@ Open, or known and left as it is:
   but in one make: make signoff stopped at the revision's routing (fixed),
   and the stages after it ran by their own targets in the same build, two
   sign-offs of them killed for memory once and run again one at a time
-  (runs/route-10.rst). The one-at-a-time schedule of ef7d477 has not run
+  (runs/route-10.rst). The one-at-a-time schedule of ef7d477 and c1ffb23 has not run
   from a clean checkout, and its 5 hours are an estimate from route-10's
   stages, with little room: four sign-offs of about 30 minutes each run in
   a row after the spares ECO.
