@@ -11,28 +11,31 @@ taken from the chip grid on M9.
 These notes are for the engineer who places the block in the chip. Function,
 ports and registers are in :doc:`specification` and :doc:`interface`. Every
 measured figure below names the run that made it. The layout that goes to the
-chip is release 2.2, the spares database of run route-08: release 2.1 (the
-hold ECO's database) with 117 groups of spare cells added in fill and a
-second hold pass (see `Spare cells and metal-only changes`_). It keeps
-release 2.0's outline, LEF, pins and pin order and the place of every
-earlier cell, so a chip floorplan made for release 2.0 takes it unchanged.
-Run route-08 is one ``make signoff`` of commit a6bae4d in a clean checkout,
-which rebuilt release 2.0's database, applied the hold ECO and the spares
-ECO, and signed off all three (see `Sign-off`_).
+chip is release 2.3, metal revision 1: the revision database of run
+route-11 (runs/route-11.rst, runs/release-2.3.rst). It is release 2.2, the
+spares database of the same run, with a REVISION register made from two
+spare groups on M1 to M4 and V1 to V3 alone (see `Metal revisions`_).
+Release 2.2 is release 2.1 (the hold ECO's database) with 117 groups of
+spare cells added in fill and a second hold pass (see `Spare cells and
+metal-only changes`_). Every release keeps release 2.0's outline, LEF,
+pins and pin order and the place of every earlier cell, so a chip floorplan
+made for release 2.0 takes it unchanged. Run route-11 is one ``make
+signoff`` of commit 962628f in a clean checkout, which rebuilt release
+2.0's database, applied the hold ECO, the spares ECO and the revision ECO,
+and signed off all four (see `Sign-off`_).
 
-Note that route-08's base layers cannot be made again from the repository,
-because the flow's cell mirroring did not repeat from run to run, so no
-metal revision can be made against them. The flow now repeats, and run
-route-09 rebuilt release 2.2 with it (runs/route-09.rst). Run route-10
-(runs/route-10.rst) rebuilt the same base layers from route-09's committed
-lists (the base-layer check passed against the record) and signed off the
-release, hold ECO, spares and revision databases, though not in one
-``make signoff``. A chip that is to take metal revisions of this block
-should take release 2.2 as route-10 built it (its spares database), not
-route-08's GDS. Its routing differs from route-09's, since the hold ECOs
-now route their own nets with every other net held. route-10's databases
-equal route-08's up to global placement, so the outline, pins, pin order
-and power grid are the same.
+Release 2.2 was first made in run route-08, whose base layers cannot be
+made again from the repository, because the flow's cell mirroring did not
+repeat from run to run; no metal revision can be made against them. The
+flow now repeats, run route-09 rebuilt release 2.2 with it
+(runs/route-09.rst), and runs route-10 and route-11 rebuilt the same base
+layers from route-09's committed lists (the base-layer check passed
+against the record); their databases are the same files. A chip that is to
+take metal revisions of this block takes release 2.3 (or release 2.2 as
+route-11 built it), not route-08's GDS. Its routing differs from route-09's,
+since the hold ECOs now route their own nets with every other net held.
+These databases equal route-08's up to global placement, so the outline,
+pins, pin order and power grid are the same.
 
 Hand-off views
 --------------
@@ -43,7 +46,8 @@ Hand-off views
 parasitics of its sign-off run. For release 2.2 the same targets take
 ``ODB=build/spares/eco.odb GDS=build/spares/eco.gds
 VIEWS_SPEF_DIR=build/signoff/rangeley_eia_spares/parasitics``; route-10
-wrote only the revision's views.
+and route-11 wrote only the revision's views, and after route-11 the LEF of
+the spares database, which is byte for byte the revision's.
 Each Liberty view and each timing report is written in an OpenROAD session of
 its own, with one corner loaded, on sign-off's own SPEF of that corner.
 
@@ -739,6 +743,11 @@ along with its own fix. Its masks are the metal and via layers that its
 routing changed, which make names by comparing each layer's digest with the
 spares database and with the record of release 2.2 (eco/lists/layers.json).
 
+Release 2.3 (route-11) changes seven masks: M1, M2, M3, M4, V1, V2 and V3.
+M5 to M9, V4 to V8 and every base layer are release 2.2's, which
+sign-off's frozen check and the base-layer check of the same run confirm
+(runs/release-2.3.rst).
+
 A spare flop is already clocked from a free leaf net of its region's clock,
 so a change rewires only its D and QN. A change cannot add a cell that the
 groups don't hold, resize or swap the flavour of a cell, or put a new
@@ -762,13 +771,16 @@ netlist, the four-state reset simulations of the synthesized and spares
 netlists, and the read-back of the Liberty views (see `Hand-off views`_;
 runs/route-08.rst).
 
-Run route-10 rebuilt release 2.2 from the committed lists (runs/route-10.rst)
-and signed off its four databases, each with SIGNOFF PASS: the release
-database (28 checks passed), the hold ECO's (29, hold +10.7 ps at FF), the
-spares database (29, hold +10.6 ps at FF against the 10 ps goal, setup
-+8.2 ps) and metal revision 1 (29, M5 and above frozen). The stages after
-the revision's routing ran by their own make targets, not in one ``make
-signoff``. On the revision's database the clock check read clk_dp
+Run route-11, one ``make signoff`` of commit 962628f in a clean checkout
+(3 hours 16 minutes, exit status 0, runs/route-11.rst), rebuilt release 2.2
+from the committed lists and signed off its four databases one after
+another, each with SIGNOFF PASS: the release database (28 checks passed),
+the hold ECO's (29, hold +10.7 ps at FF), the spares database (29, hold
++10.6 ps at FF against the 10 ps goal, setup +8.2 ps) and metal revision 1
+(29, M5 and above frozen). ``make release`` on the revision's database gave
+SIGNOFF PASS under the release bars (30 passed, runs/release-2.3.rst).
+route-10 had made the same databases, not in one make. On the revision's
+database of route-11 the clock check read clk_dp
 insertion up to 323.0 ps (gen4), 325.8 ps (gen3) and 328.1 ps (shift) at SS
 and skew 62.0 ps at SS, and the Liberty views agreed with the flat block
 within 1.9 ps.

@@ -8,10 +8,11 @@ trigger and capture section records every lane in SRAM, which the fabric reads
 over AHB-Lite. It is one flat ASAP7 block with 20 SRAM macros, built for
 1,125 MHz in the SS corner in three modes (gen4, gen3, shift) on one layout.
 
-![Metal revision 1 on the rebuilt base layers of release 2.2 (run route-10): cells coloured by lane and shared logic, the spare cell groups in red, the two groups that the revision uses in green, the hold ECOs' delay cells in magenta, macros, pins and the top clock levels](runs/route-10-map.png)
+![Release 2.3, metal revision 1 on the base layers of release 2.2 (runs route-10 and route-11, the same file): cells coloured by lane and shared logic, the spare cell groups in red, the two groups that the revision uses in green, the hold ECOs' delay cells in magenta, macros, pins and the top clock levels](runs/route-10-map.png)
 
 The picture is drawn from the revision database's eco.def of run route-10
-by flow/layout_map.py (`make revision`, build/revision/eco_map.png). Each
+by flow/layout_map.py (`make revision`, build/revision/eco_map.png); run
+route-11, release 2.3, drew the same file byte for byte. Each
 lane's cells have their own colour, the 117 spare cell groups are the red
 marks, the revision's cells in spare_g074 and spare_g064 the green ones
 beside the shared logic, and the delay cells of both hold passes the
@@ -19,7 +20,7 @@ magenta squares (all drawn larger than they are), the capture banks (B0 to
 B3) and pattern tables stand in the macro band above the lanes, the PHY
 pins run along the south edge and AHB-Lite, reset and scan along the north
 edge, and the black lines are clk_dp from the clock mux at the die's centre
-down to the third buffer level. Revision 1 is not released (see Status).
+down to the third buffer level.
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
@@ -29,67 +30,91 @@ frozen at commit d5a2fdb.
 
 ## Status
 
-### Release 2.3: metal revision 1 (open)
+### Release 2.3: metal revision 1 (run route-11, SIGNOFF PASS)
 
-Release 2.3 is to be the block's first metal-only change: a read-only
-REVISION register at 0x000C that reads 1, built from two spare groups on the
-base layers of release 2.2 (doc/interface.rst; doc/specification.rst,
-"Metal revisions"; review rows R-1 to R-8 in doc/design_review.rst). The
-plan, the RTL and bench patches that make applies to a copy
-(eco/revision_rtl.patch, eco/revision_tb.patch), the ECO (eco/revision.tcl,
-`make revision`), its sign-off configuration (signoff/rangeley_eia_rev1.toml:
-frozen base_layers, pins, pin order, outline, clock tree and layers M5 to M9
-and V4 to V8 against the spares database, the 10 ps hold goal) and a `make
-signoff` that builds and signs off four databases are committed.
-**Release 2.3 stays open**: its revision database passed sign-off and the
-release bars in route-10, but the one `make signoff` within 5 hours that
-the release asks for has not run to its end.
+Release 2.3 is the block's first metal-only change: a read-only REVISION
+register at 0x000C that reads 1, built from the cells of two spare groups
+on the base layers of release 2.2 (doc/interface.rst; doc/specification.rst,
+"Metal revisions"; review rows R-1 to R-8 in doc/design_review.rst). Its
+RTL and bench are patches that make applies to a copy
+(eco/revision_rtl.patch, eco/revision_tb.patch), the ECO is
+eco/revision.tcl (`make revision`), and its sign-off configuration is
+signoff/rangeley_eia_rev1.toml (frozen base layers, pins, pin order,
+outline, clock tree and layers M5 to M9 and V4 to V8 against the spares
+database, equiv against the patched RTL, the 10 ps hold goal).
 
-Run route-10 (runs/route-10.rst) is a `make signoff SIGNOFF_RECORD=--record`
-in a clean clone, started at 12:02:40 on 2026-12-27:
+**Release 2.3 is the revision database of run route-11, at commit 962628f;
+`make release` on it gave SIGNOFF PASS (30 passed). Its masks are M1, M2,
+M3, M4, V1, V2 and V3**; every base layer and M5 and above are release
+2.2's (runs/release-2.3.rst).
 
-- The flow repeats: every database from synthesis to ``final.odb``, detailed
-  routing at 8 threads included, equals route-09's byte for byte
-  (runs/determinism-01.rst). The replayed lists gave release 2.2's base
-  layers: `make base-layers` PASS against the record (226,450 instances,
-  digest 1a84e516...), and `make base-layers-bad` failed as it must; `make
-  lists-record` wrote the same four lists again.
-- The hold ECO and the spares' hold pass now route their own nets with
-  every other net held (283 nets in 6.5 minutes at about 10 GB, and 33 in
-  2.5 minutes, against 25 minutes and 35 GB for each whole-block route in
-  route-08). The spares ECO still routes the whole block (28 minutes): held,
-  its 1,705 nets kept 9 shorts after 12 iterations.
-- SIGNOFF PASS on the release database (28 passed, setup +8.7 ps, hold
-  +5.4 ps at FF before the hold ECO) and on the spares database (29 passed,
-  frozen against the hold ECO's database, setup +8.2 ps, hold +10.6 ps at
-  FF against the 10 ps goal), and, run after make signoff by the same
-  targets, on the hold ECO's database (29 passed, setup +8.8 ps, hold
-  +10.7 ps) and on the revision's (29 passed: frozen base layers, pins,
-  pin order, outline, clock tree and M5 to M9 and V4 to V8 against the
-  spares database, equiv against the patched RTL, setup +8.2 ps, hold
-  +10.6 ps at FF). The revision changed M1 to M4 and V1 to V3 only, used
-  10 cells of spare_g074 and spare_g064, and left 115 complete groups free;
-  the project's checks passed on its database (floorplan, spare check and
-  its bad input, scan shift through 16 chains, four-state simulations,
-  clock check, views read back within 1.9 ps).
-  `make release` on the revision's database then gave **SIGNOFF PASS**
-  under the release bars (30 passed, its figures within 2% of the record
-  that the sign-off had written).
-- make signoff itself ended with status 1: the revision's routing stopped on
-  a one-box M5 guide of a clock leaf net over its groups (DRT-0155; fixed
-  in 595f41f, held routing lowers such guides), and the revision's and the
-  hold ECO's sign-offs, run after it by the same make targets, were first
-  killed for memory when they ran side by side (46 GB). make signoff now
-  runs its sign-offs one at a time (ef7d477, with its outputs one job at a
-  time from c1ffb23); that schedule has not run.
-  Summed from route-10's measured stages it would end in about
-  4 hours 40 minutes from a clean checkout, against the 5 hours; that is an
-  estimate, not a measurement.
+Run route-11 (runs/route-11.rst) is one `make signoff
+SIGNOFF_RECORD=--record` in a clean clone of 962628f with an empty build
+folder and nothing else on the machine. It ran from 17:56:38 to 21:12:40
+on 2026-12-27, **3 hours 16 minutes, exit status 0**, with no step done by
+hand:
 
-The figures of route-10 come from commits baa89d9 and b23d20b (the flow,
-the ECOs up to the spares database and two sign-offs), 595f41f (the
-revision's database) and 8fd3f40 (the revision's and the hold ECO's
-sign-offs and `make release`).
+- It rebuilt release 2.0's database, the hold ECO's, the spares database
+  and the revision's from committed files; every one of them is the same
+  file, byte for byte, as route-10's (runs/determinism-01.rst for the
+  cause of the earlier differences and its fix). `make base-layers` passed
+  against release 2.2's record (226,450 instances, digest 1a84e516...), and
+  its bad input (one delay cell moved by a site) failed as it must.
+- SIGNOFF PASS on all four configurations, one at a time: the release
+  database (28 passed, hold +5.4 ps at FF before the hold ECO), the hold
+  ECO's (29, hold +10.7 ps), the spares database (29, hold +10.6 ps) and
+  the revision's (29, setup +8.2 ps at SS, hold +10.6 ps at FF).
+- The revision used 10 cells of spare_g074 and spare_g064, routed its 49
+  nets on M2 to M4 with every other net held (190 s), and left 115
+  complete groups free; 195 registers lost their only group within reach
+  (revision check, spare check PASS).
+- The project's checks passed on the revision's database: floorplan check,
+  spare check and its bad input, scan shift through 16 chains, four-state
+  simulations of both netlists, clock check (clk_dp skew 62.0 ps at SS),
+  and the Liberty views read back in 144 group checks within 1.9 ps. The
+  revision's LEF is byte for byte the spares database's (release 2.2's).
+- `make release` followed in the same clone (21:12:55 to 21:36:48):
+  **SIGNOFF PASS**, 30 passed under the release bars, its figures within
+  the bounds of the record that the sign-off had just written.
+
+The time went to the flow up to the release database (1 hour 7 minutes,
+35.5 minutes of it detailed routing), the spares ECO's whole-block routing
+(26 minutes), and four sign-offs of 22 to 24 minutes one after another;
+the hold ECO, the spares' hold pass and the revision route only their own
+nets (5, 3 and 4 minutes). The same stages took longer in route-10 on the
+same kind of machine (detailed routing 57 minutes, with identical
+results), where the same schedule would have taken about 4 hours
+40 minutes; the margin under 5 hours depends on the host.
+
+The figures of this section come from route-11, at commit 962628f, and
+runs/signoff.csv holds its four configurations' figures (the same as
+route-10's). The table below gives the targets for release 2.3.
+
+| Target | Required | Measured (route-11, revision database) |
+|---|---|---|
+| Slowest lane throughput, Gen 4 workload | at least 40 Gb/s | 49.494 Gb/s |
+| Receive pin to transmit pin latency | at most 12 cycles | 11 cycles |
+| Coverage of the patched RTL | 90% of lines and branches | 99.2% and 99.6% |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 |
+| Metal-only change against release 2.2 | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 unchanged | 0, 0, 0, 0; 41 nets rerouted; frozen 15 of 15; masks M1 to M4 and V1 to V3 |
+| Base layers against release 2.2's record | equal | equal (226,450 instances, digest 1a84e516...) |
+| Die area | at most 37,101 um2 | 37,101 um2 (241.92 x 153.36 um) |
+| Setup at SS, all modes | no negative slack | +8.2 ps (gen4), +258.1 ps (gen3), +562.3 ps (shift) |
+| Hold margin, every mode and corner | at least 10 ps | +10.6 ps (at FF, every mode) |
+| Signal slew at SS | at most 320 ps | 0 pins over, worst 312.7 ps |
+| Clock pin slew at TT | at most 60 ps | 44.9 ps |
+| clk_dp skew | 80 ps | 62.0 ps at SS (make clock-check) |
+| SLVT share | at most 32% | 15.0% (make clock-check) |
+| Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on the sampled 80 of 400 windows; LVS passed (metal traced to pins, no device extraction in this kit) |
+| Scan shift through every chain | all chains | 16 of 16 (make scan-sim) |
+| Liberty views against the flat block | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps (make views-check) |
+
+route-10 (runs/route-10.rst), the run before, made the same databases and
+verdicts but not in one make: it stopped at the revision's routing on a
+clock leaf net's M5 guide (fixed in 595f41f), and two of its sign-offs were
+killed for memory side by side (46 GB), which led to the one-at-a-time
+schedule that route-11 ran.
 
 ### Base layers of record: release 2.2 moves to route-09
 
@@ -144,8 +169,9 @@ sign-off's frozen check with base_layers, pins and outline against the
 spares database passed: no cell added, removed, moved or resized.
 
 The figures below come from route-08's sign-off of the spares database, at
-commit a6bae4d, unless the row says otherwise; route-10's, on the rebuilt
-base layers, are in the Release 2.3 section above and runs/route-10.rst. Later commits add records,
+commit a6bae4d, unless the row says otherwise; those of release 2.2 as
+route-10 and route-11 rebuilt it are in runs/signoff.csv (rangeley_eia_spares)
+and runs/route-11.rst. Later commits add records,
 the spare-fix simulation (called from `make ci`) and a DRC window count, and
 change no script or recipe that `make signoff` runs.
 
@@ -227,22 +253,24 @@ database (11.8 ps of hold at FF against the 10 ps margin), and `make
 release` gives SIGNOFF PASS on the spares database. Also closed: the cause
 of the layouts that did not repeat, a flow that repeats up to the release
 database (detailed routing at 8 threads included, route-10 against
-route-09), and base layers of release 2.2 that make rebuilds exactly from
-committed change lists (route-10).
+route-09), base layers of release 2.2 that make rebuilds exactly from
+committed change lists (route-10), and release 2.3, metal revision 1: one
+`make signoff` from a clean checkout in 3 hours 16 minutes with SIGNOFF PASS
+for all four configurations and the base-layer check passing, and `make
+release` on the revision configuration with SIGNOFF PASS (route-11, commit
+962628f; masks M1 to M4 and V1 to V3).
 
 Open, or known and left as it is:
 
-- Release 2.3 as asked is open: one `make signoff` from a clean checkout
-  within 5 hours that rebuilds the four databases from the lists, passes
-  the base-layer check and gives SIGNOFF PASS for all four configurations,
-  and `make release` on the revision configuration. route-10 did all of it
-  but in one make: make signoff stopped at the revision's routing (fixed),
-  and the stages after it ran by their own targets in the same build, two
-  sign-offs of them killed for memory once and run again one at a time
-  (runs/route-10.rst). The one-at-a-time schedule of ef7d477 and c1ffb23 has not run
-  from a clean checkout, and its 5 hours are an estimate from route-10's
-  stages, with little room: four sign-offs of about 30 minutes each run in
-  a row after the spares ECO.
+- Hold at FF is +10.6 ps on release 2.3 (route-11), 0.6 ps above the
+  10 ps goal, with no endpoint under it: the thinnest margin of the
+  release. The replayed lists place the cells that route-09's timing
+  chose, and the held routing of their nets gives the wires it gives; a
+  later metal revision that touches a hold path has little room.
+- The 5 hours of `make signoff` were met at 3 hours 16 minutes in
+  route-11; route-10's stage times on a slower host sum to about
+  4 hours 40 minutes for the same schedule, so the margin depends on the
+  machine.
 - A sign-off run of this block takes up to about 26 GB (route-10, sampled every 30 s), so
   two cannot run side by side on this 47 GB machine, and one beside the
   spares ECO's whole-block routing (35 GB) cannot either.
@@ -391,5 +419,11 @@ global route slowed by trials beside it), the hold ECO 7.6 minutes, the
 spares ECO 32 minutes (35 GB), its hold pass 3 minutes, the revision 5.4
 minutes, and a sign-off run 27 to 30 minutes alone at up to 26 GB; two
 sign-offs side by side reached 46 GB and were killed (runs/route-10.rst).
+route-11, the whole `make signoff` with four databases and the sign-offs
+one at a time, took 3 hours 16 minutes: the flow 1 hour 7 minutes (35.5
+minutes of detailed routing at up to 33.5 GB), the hold ECO 5 minutes, the
+spares ECO 26 minutes (35 GB) and its hold pass 3, the revision 4, the four
+sign-offs 22 to 24 minutes each, and `make release` 24 minutes after it
+(runs/route-11.rst).
 Start `make signoff` at the beginning of a working session, with nothing
 else on the machine.
