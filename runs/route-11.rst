@@ -221,8 +221,22 @@ out.
 Excerpts: runs/route-11-excerpt.txt (written by scripts/run_excerpt.sh from
 the build folder).
 
+After the release
+-----------------
+
+``make spares-trial`` ran in the same clone from 21:39:30 to 21:43:27, its
+first run since it routes held: on a copy of route-11's spares database it
+put spare_g000's inverter pair ahead of
+u_lane[0]/u_datapath.raw[1][14]'s D pin (689.1 ps of setup slack in gen4 at
+SS), routed the 4 nets it touched with every other net held in 52 s (1
+router violation after the first pass, 0 after the second), and
+sign-off's frozen check passed (base layers, pins and outline: 0 cells
+added, removed, resized or moved, 4 nets rerouted). ``signoff run
+signoff/rangeley_eia_spares_trial.toml --only routing --out
+build/signoff/spares_trial_routing`` then passed its routing check (5 of 5).
+No other check ran on the trial, which is not a release.
+
 Not run
 -------
 
-- The spares ECO's trial (``make spares-trial``), which routes held.
 - Another draw of the DRC windows or of the mutants (``--seed``).

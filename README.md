@@ -281,8 +281,11 @@ Open, or known and left as it is:
   guides above the ECO's top layer on the nets it routes are lowered to it
   (route-10's revision). The spares ECO, whose 1,500 nets over the groups
   need their neighbours to move, routes the whole block; held, it kept 9
-  shorts after 12 iterations (runs/route-10.rst). `make spares-trial` now
-  routes held too and has not run since.
+  shorts after 12 iterations (runs/route-10.rst). `make spares-trial`, which routes
+  held too, ran after route-11 on its spares database: one group's inverter
+  pair put ahead of a register's D pin, 4 nets routed in 52 s, sign-off's
+  frozen check (base layers, pins, outline) and routing check passed
+  (runs/route-11.rst).
 
 - The cell count is 75% over the estimate of 50,000 at the smallest
   MATCH_UNITS (runs/synthesis.rst). Nothing was cut to meet it.
