@@ -60,14 +60,16 @@ What the checks leave out
   the cells' pins and no device was extracted. Both SRAMs are black boxes
   taken as their LEF pins.
 - DRC: the deck ran on a sample of 80 of the die's 400 windows. After the
-  release, eight more draws (``signoff run signoff/rangeley_eia_rev1.toml
-  --only drc --seed N --out build/signoff/rev1_drc_seedN``, N = 1 to 8) on
-  the same GDS all passed. With the sign-off's own draw they cover 234
+  release, twelve more draws (``signoff run signoff/rangeley_eia_rev1.toml
+  --only drc --seed N --out build/signoff/rev1_drc_seedN``, N = 1 to 12) on
+  the same GDS all passed. With the sign-off's own draw they cover 244
   distinct windows of 400 (``scripts/drc_windows.py``, which places a window
   by the centre of its shapes and leaves a few unplaced), and the centres of
-  76 of the 117 spare groups. spare_g074, one of the revision's two groups,
-  lies in a drawn window; spare_g064, the other, does not, so the deck has
-  not been seen on all of the revision's new metal.
+  79 of the 117 spare groups. spare_g074, one of the revision's two groups,
+  lies in a window that three of the draws took (seeds 1, 8 and 9);
+  spare_g064's window (column 10, row 17 of the 20 by 20) was in none of
+  the 13 draws, so the deck has not been seen on all of the revision's new
+  metal. The draw is sign-off's; no window can be asked for.
 - rtl: 88 of 49,281 compare points rest on 20,000 random cycles. equiv and
   rtl compare only with scan_en and scan_mode at 0. The scan chains are
   checked by ``make scan-sim`` instead (16 chains passed on the revision's

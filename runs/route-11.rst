@@ -236,9 +236,9 @@ signoff/rangeley_eia_spares_trial.toml --only routing --out
 build/signoff/spares_trial_routing`` then passed its routing check (5 of 5).
 No other check ran on the trial, which is not a release.
 
-Eight more draws of sign-off's DRC deck on the revision's GDS (``--only
-drc --seed 1`` to ``8``, each with its own ``--out``, four side by side,
-22:00 to 22:22) all passed; with the sign-off's own draw they cover 234 of
+Twelve more draws of sign-off's DRC deck on the revision's GDS (``--only
+drc --seed 1`` to ``12``, each with its own ``--out``, four side by side,
+21:57 to 22:34) all passed; with the sign-off's own draw they cover 244 of
 the 400 windows, spare_g074's among them but not spare_g064's
 (runs/release-2.3.rst).
 

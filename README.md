@@ -106,7 +106,7 @@ route-10's). The table below gives the targets for release 2.3.
 | clk_dp skew | 80 ps | 62.0 ps at SS (make clock-check) |
 | SLVT share | at most 32% | 15.0% (make clock-check) |
 | Static IR drop | 3% per rail | VDD 2.80%, VSS 2.84% at 161.2 mW (estimates: typical-only SRAM views) |
-| Routing, DRC, LVS | clean | 0 router violations; DRC passed on the sampled 80 of 400 windows, and on eight more draws (`--seed 1` to `8`) after the release, 234 distinct windows in all, spare_g074's among them but not spare_g064's (runs/release-2.3.rst); LVS passed (metal traced to pins, no device extraction in this kit) |
+| Routing, DRC, LVS | clean | 0 router violations; DRC passed on the sampled 80 of 400 windows, and on twelve more draws (`--seed 1` to `12`) after the release, 244 distinct windows in all, spare_g074's among them but not spare_g064's (runs/release-2.3.rst); LVS passed (metal traced to pins, no device extraction in this kit) |
 | Scan shift through every chain | all chains | 16 of 16 (make scan-sim) |
 | Liberty views against the flat block | every interface within 3 ps | 144 of 144 group checks, largest difference 1.9 ps (make views-check) |
 
