@@ -267,6 +267,10 @@ Open, or known and left as it is:
   release. The replayed lists place the cells that route-09's timing
   chose, and the held routing of their nets gives the wires it gives; a
   later metal revision that touches a hold path has little room.
+- Sign-off's DRC deck samples 80 of 400 windows a draw. In 13 draws on
+  release 2.3's GDS (all passed, 244 windows) spare_g064's window, where
+  part of the revision's new metal lies, was never drawn
+  (runs/release-2.3.rst).
 - The 5 hours of `make signoff` were met at 3 hours 16 minutes in
   route-11; route-10's stage times on a slower host sum to about
   4 hours 40 minutes for the same schedule, so the margin depends on the
