@@ -130,7 +130,6 @@ reason = "placement swaps in the scan flops and stitches the chains, so the synt
 # an M9 strap of its rail under a bump. scripts/ir_estimate.tcl writes this list
 # from the placed database, and it must be written again when the outline moves.
 [power]
-workload = "test=workload"
 mode = "gen4"
 sources.VDD = [
     ["M9", 31.860, 25.000], ["M9", 21.060, 25.000], ["M9", 31.860, 75.000], ["M9", 21.060, 75.000],

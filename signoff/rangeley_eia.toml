@@ -7,3 +7,7 @@ patience = 3
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# Power on the workload run (gen4, TT)
+[power]
+workload = "test=workload"

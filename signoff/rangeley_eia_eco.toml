@@ -19,3 +19,7 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Power on the workload run (gen4, TT)
+[power]
+workload = "test=workload"

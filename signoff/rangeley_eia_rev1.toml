@@ -22,3 +22,7 @@ layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Power on the workload run (gen4, TT)
+[power]
+workload = "test=workload"

@@ -20,3 +20,7 @@ reason = "spare flops are clocked from the nearest leaf net so that a metal-only
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Power on the workload run (gen4, TT)
+[power]
+workload = "test=workload"

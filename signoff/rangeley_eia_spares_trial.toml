@@ -12,3 +12,7 @@ gds = "build/spares/eco.gds"
 [frozen]
 start = "build/spares/eco.odb"
 keep = ["base_layers", "pins", "outline"]
+
+# Power on the workload run (gen4, TT)
+[power]
+workload = "test=workload"
