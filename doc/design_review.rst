@@ -9,7 +9,8 @@ R-1 to R-5. The clocking plan with the clock mux at the sinks' centroid
 requirements and that plan alone, which added C-1 to C-11. H-1 was added
 when the block's hold margin was set after release 2.0. The spare cell plan
 (specification, "Spare cells") was read from the requirements and the
-specification alone, which added S-1 to S-5. A row's test is a bench run (``+test=NAME``), a flow run or one of
+specification alone, which added S-1 to S-5. The metal revision plan
+(specification, "Metal revisions") added MR-1 to MR-8 when it was written. A row's test is a bench run (``+test=NAME``), a flow run or one of
 the project's scripts. Findings that only a routed layout can show are open
 until that run exists.
 
@@ -324,7 +325,7 @@ until that run exists.
      - minor
      - Both figures are taken from the spares database.
      - runs/spares-01.rst
-   * - R-1
+   * - MR-1
      - The masks of a metal revision were judged against make's rebuild of
        release 2.2. Where the rebuild's detailed routing differs from the
        routing that was made, an unchanged layer of the revision is still a
@@ -338,7 +339,7 @@ until that run exists.
        that differs and the run record says so.
      - make signoff (layer digests of the spares and revision databases);
        runs/determinism-01.rst for whether detailed routing repeats
-   * - R-2
+   * - MR-2
      - With the select on address[7:2] alone, a term ORed in after the
        slave's region select would set bit 0 on reads of 0x100C, 0x110C,
        0x200C, 0x800C and every other address ending in 0x0C.
@@ -349,7 +350,7 @@ until that run exists.
        the patched RTL.
      - revision bench (reads at 0x100C and other addresses ending in 0x0C);
        signoff equiv on signoff/rangeley_eia_rev1.toml
-   * - R-3
+   * - MR-3
      - The scan flops give only QN, so a select built from the address
        register's own nets could decode 0x0004 or the wrong upper bits.
      - moderate
@@ -357,7 +358,7 @@ until that run exists.
        its inverter, the inverter of a2 in u_hclk_registers, the OR4 of a4
        to a7) and stops when one is missing or not unique.
      - revision bench reads of every word from 0x0000 to 0x00FC; equiv
-   * - R-4
+   * - MR-4
      - The base-layer check ran on the spares database only, so a cell
        added by the revision's own repairs would pass it.
      - moderate
@@ -366,21 +367,21 @@ until that run exists.
        database against the record. The ECO routes with no repair step that
        could add a cell.
      - signoff frozen on signoff/rangeley_eia_rev1.toml; make base-layers
-   * - R-5
+   * - MR-5
      - A tapped net that uses M5 today would lose those shapes when it is
        routed again below M5, so the M5 and V4 masks would change.
      - moderate
      - The ECO reads the layers of every existing net that it taps and stops
        if one reaches M5. The taps were chosen among nets routed on M1 to M4.
      - eco/revision.tcl (check_layers); frozen layers M5 to M9 and V4 to V8
-   * - R-6
+   * - MR-6
      - A later revision changes ties in one group only while it keeps the
        other two bits, so 3 to 4 needs both groups. Revision 16 does not fit.
      - minor
      - The specification says bits 0 and 1 are tied in group A and bits 2
        and 3 in group B, and that the field counts to 15.
      - specification, "Metal revisions"
-   * - R-7
+   * - MR-7
      - The groups taken by the revision may be the only ones in reach of
        some registers of the slave, and the spare check did not run on a
        revision database.
@@ -391,7 +392,7 @@ until that run exists.
      - make revision-check on route-09's revision database: PASS, 115
        complete groups free, 195 registers of the shared logic listed as
        having lost their only group within reach (runs/revision-01.rst)
-   * - R-8
+   * - MR-8
      - The plan gave about 2 ns of slack on ahb_hrdata, which is more than
        the 2.08 ns that the 1.8 ns output delay and the uncertainty leave.
      - minor

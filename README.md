@@ -35,7 +35,7 @@ frozen at commit d5a2fdb.
 Release 2.3 is the block's first metal-only change: a read-only REVISION
 register at 0x000C that reads 1, built from the cells of two spare groups
 on the base layers of release 2.2 (doc/interface.rst; doc/specification.rst,
-"Metal revisions"; review rows R-1 to R-8 in doc/design_review.rst). Its
+"Metal revisions"; review rows MR-1 to MR-8 in doc/design_review.rst). Its
 RTL and bench are patches that make applies to a copy
 (eco/revision_rtl.patch, eco/revision_tb.patch), the ECO is
 eco/revision.tcl (`make revision`), and its sign-off configuration is
