@@ -768,12 +768,14 @@ against 0.85 fF for a BUFx8, so the copies on one leaf-level net get a
 BUFx16f of their own next to that net's driver. Gated registers then see two
 stages below the level-5 net, as free registers do.
 
-SRAMs. Every SRAM clock pin loads 25 fF, as much as 50 flops. The pins are
-taken off the tree while it is built, because the builder would give them a
-tree of their own, and each then gets a buffer of its own beside the pin, fed
-from the leaf-level net nearest to it: a BUFx12f for the pattern tables' clk
-and the capture banks' wclk on clk_dp, and a BUFx6f for the capture banks'
-rclk on the hclk tree.
+SRAMs. Every SRAM clock pin loads 25 fF, as much as 50 flops. Up to release
+2.3 the pins were taken off the tree while it was built, because the builder
+would give them a tree of their own, and each then got a buffer of its own
+beside the pin, fed from the leaf-level net nearest to it: a BUFx12f for the
+pattern tables' clk and the capture banks' wclk on clk_dp, and a BUFx6f for
+the capture banks' rclk on the hclk tree. From release 3.0 each pin's clock
+gate takes that buffer's place and drive (see Power and IR drop, Clock gates
+on the SRAM clocks).
 
 Clock budgets
 ~~~~~~~~~~~~~
@@ -1153,6 +1155,142 @@ it a fraction of the clock's rate, and the tree's own power is missing
 (about 23 mW on route-01). ``make build/cons/regrid.odb IR_REGRID_INPUT=...`` puts the current
 grid on another database, such as a routed run's, for the same estimate.
 
+Clock gates on the SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 gates the clock of every macro clock pin. In the kit's Liberty
+each macro clock pin draws 1.345 pJ on every rising edge whatever its enables
+do, so with free clocks a capture bank's write clock costs about 3.0 mW at
+1,125 MHz, its read clock about 0.7 mW at 250 MHz and a pattern table's
+clock about 3.0 mW, some 71 mW over the 36 pins on the gen4 workload at TT.
+A lane writes one of its four banks per captured word, reads a bank only when
+the fabric reads capture data, and uses its pattern table only at loads and
+injection events, so most of those edges do no work. The goal is at most
+125 mW on sign-off's power figure (power_mw) for the gen4 workload at TT, in
+every configuration of release 3.0, against 161.2 mW in release 2.3
+(route-11). The breakdown that the change rests on is in runs/power-01.rst.
+
+Gates. Every macro clock pin has its own ``cell_clock_gate`` (an ICG), 36 in
+all, instantiated in the SRAM wrapper that owns the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Pin
+     - Enable, and the register it comes from
+   * - u_lane[L]/u_capture_bank[B]/u_write_gate (16)
+     - clk_dp
+     - wclk
+     - bank_write_enable[B], a clk_dp register of capture_write loaded with
+       write_word and pointer[1:0] == B
+   * - u_lane[L]/u_capture_bank[B]/u_read_gate (16)
+     - hclk
+     - rclk
+     - bank_read_enable[B] = the lane's capture_read_enable and
+       ring_address[1:0] == B, a decode of hclk registers (the slave's state,
+       target, address and done flags, the window start and read index)
+   * - u_lane[L]/u_pattern_table/u_gate (4)
+     - clk_dp
+     - clk
+     - table_enable = table_read or table_request_read or table_request_write,
+       a decode of clk_dp registers (the injector's round state,
+       lane_table_access, inj_busy) and of the held access address and write
+       flag
+
+Each gate's enable is the enable pin of the port that it clocks (wen_in,
+ren_in, ce_in), the same net. The macro acts on a rising edge only when that
+enable is high, and the gate passes exactly the rising edges at which the
+enable is high, so every macro does the same in every cycle as with a free
+clock, and every port of the block keeps release 2.3's behaviour. While a
+gate is closed its clock pin stays low; the macro's outputs hold the last
+word read (the read ports of the models in macros/ change rdata_out and
+rd_out only at an enabled edge, and the Liberty views give no output arc
+without a clock edge), which is what they did with the enable low.
+
+Cycle. The ICG's latch is open while its clock is low, so an enable that a
+register sets at edge N opens the gate for edge N + 1, the edge at which the
+macro samples the same enable. For a capture write, write_word in cycle N
+loads bank_write_enable and, through the capture write gate, the write
+address and data at edge N + 1, and the bank's gate passes edge N + 2, which
+writes the word. At the full word rate each bank's gate opens in one cycle of
+four. A capture read decodes in the slave's DECODE cycle, and the read gate
+passes the hclk edge at its end, which loads rdata_out for the CAPTURE_DATA
+cycle. A pattern table access opens the table's gate for the one cycle in
+which table_access is high, and an injection round for each ROUND_READ cycle.
+
+Clock gating check. The ICG has setup and hold arcs from ENA to the rising
+edge of CLK in its Liberty view, so each enable is timed as a path to its
+gate like any register input: within one clk_dp cycle (888.9 ps in gen4,
+1,600 ps in gen3) for the write and table gates, and one hclk cycle (4 ns)
+for the read gates, with the hold margin of the block at every corner. Every
+enable is launched in its own gate's clock domain. The held access address
+and write flag in table_enable come from hclk, but change only while the
+request is low (see Crossings), so they are steady from several clk_dp
+cycles before lane_table_access rises until after it falls, and their
+crossing keeps the existing constraint (set_max_delay of one clk_dp period,
+no hold). sign-off's slack check takes these arcs in every mode and corner
+with the gating checks of the combinational clock cells.
+
+Rate change. The gates sit below the clock mux. While the mux switches,
+clk_dp stops low for up to about 10 ns, so the gates' latches stay open and
+follow enables that cannot change, since every one of them is launched by
+clk_dp or held. The first edge of the new clock is gated by the enable that
+stood before the stop, as the macro would sample it, so a capture that runs
+across the switch writes every word to its bank as before.
+
+Scan. The test enable of every macro gate is scan_en. In shift (scan_mode and
+scan_en at 1) every gate is open and the macros see scan_clk through the
+clock mux and the hclk test mux, as they did without gates, and their enables
+are whatever the chains hold. With scan_en low in a capture cycle the gates
+follow the functional enables. The gates are off the scan chains (an ICG is
+not a scan flop), and sign-off's mutant proof treats an ICG's test pin as
+held at 0, since [[inserted]] holds scan_en at 0.
+
+Resets. Neither reset acts on a gate; each gate closes because its enable is
+a reset value.
+
+* dp_resetn alone, in mid-capture: bank_write_enable is cleared by the reset
+  edge (the fourth clk_dp edge after dp_resetn falls) and the write gates
+  stay closed from the next edge until capture is armed again; the injector's
+  round state and lane_table_access are cleared in the same edge, so the
+  table gates close too. The hclk side sees dp_resetn two hclk cycles later
+  and answers capture reads with ERROR, which never raise capture_read, so
+  the read gates stay closed. The banks and tables keep their contents. In
+  the first clk_dp cycle after the reset ends every enable is still low, and
+  the first one to rise is the write of a new capture or the first table
+  access.
+* hresetn alone, in mid-capture: the slave's state returns to IDLE, so
+  capture_read and every read gate are low while hresetn is low and in the
+  first hclk cycle after it, since a transfer issued then waits with
+  HREADYOUT low until the synchronized reset has ended. The clk_dp side goes
+  on, and the write gates go on opening for each captured word.
+* At power-up, before either reset, the latches hold unknown values until
+  the first low phase of their clock after the enable registers have taken
+  their reset values; four-state simulation (make xsim) runs with the
+  clocks running and checks only the control outputs, as before.
+
+Clock tree. The gates are placed by flow/floorplan.py, which finds each
+macro clock pin's only driver by query, gives it its final drive (an ICGx5
+for wclk and clk, an ICGx2 for rclk, the drives of the buffers that fed the
+pins in release 2.3) and fixes it just outside the macro's halo on the pin's
+row or the nearest free row, on the channel side where the pin is. It stays
+fixed through placement. flow/cts.tcl takes each gate's CLK pin off the tree
+while the tree is built, so the builder sees neither the gate nor the macro,
+and afterwards connects it to the net that feeds the leaf buffer nearest to
+it. The gate so takes the place of a leaf buffer: its macro's clock pin is
+one stage below the leaf-feeding level, as a register's clock pin is, and
+its gated net is a few microns long with one load. The clock targets stand:
+clk_dp skew 80 ps, insertion under 350 ps in each mode, the PHY registers'
+gen4 and gen3 insertion within 20 ps of each other, clock pin slew 60 ps at
+TT, SLVT at most 32% of cells.
+
+Register groups. The registers already sit behind clock gates wherever they
+hold configuration or capture data (see Clock tree, Clock gates). Whether a
+further register group is worth gating follows from the breakdown in
+runs/power-01.rst.
+
 Scan and test
 -------------
 
@@ -1397,12 +1535,17 @@ Metal revisions
 ---------------
 
 A metal revision is a change in the metal and via layers alone, on the base
-layers of release 2.2: every cell, fill and tap where release 2.2 has it,
-with the same master and orientation. The base layers are revision 0. Each
-metal revision adds 1, and firmware reads the number in REVISION at 0x000C
-(doc/interface.rst). Release 2.3 is revision 1, and its only change is the
-register itself, built from spares so that every later revision changes a
-few ties inside one group.
+layers of a release: every cell, fill and tap where that release has it,
+with the same master and orientation. Firmware reads the release in REVISION
+at 0x000C (doc/interface.rst). Release 2.3 is a metal revision of release
+2.2's base layers that reads 1, and its only change is the register itself,
+built from spares so that every later revision changes a few ties inside one
+group. Release 3.0 is a new set of base layers (the SRAM clock gates, see
+Power and IR drop), so every mask is new, but the register keeps its
+structure: the revision ECO builds it from two spare groups on 3.0's spares
+database as for release 2.3, with the value 2, and a metal revision of 3.0
+changes only ties. Its base-layer record is 3.0's own, written by
+make lists-record.
 
 Base layers of record
 ~~~~~~~~~~~~~~~~~~~~~

@@ -106,9 +106,21 @@ proc split_cluster {points} {
             [split_cluster [lrange $sorted $half end]]]
 }
 
+proc drives_macro {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_mux/* [$inst getName]]} {
+    continue
+  }
+  if {[drives_macro $inst]} {
     continue
   }
   lappend gates $inst
@@ -182,24 +194,40 @@ foreach cell $cells {
   [$cell findITerm CLK] disconnect
 }
 
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # The builder puts macros on a tree of their own with fewer levels than the
 # register tree, which clocked them well ahead of the registers beside them,
-# and drove four read clocks (rclk) from one leaf, so every SRAM clock pin
-# joins its register tree at the leaves afterwards.
+# and drove four read clocks (rclk) from one leaf, so every SRAM clock gate
+# joins its register tree at the leaves afterwards. The gate takes the place
+# of a leaf buffer beside its pin, at the drive that the buffer had.
+set write_gate [$db findMaster ICGx5_ASAP7_75t_SL]
+set read_gate [$db findMaster ICGx2_ASAP7_75t_SL]
 set waiting {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend waiting [list $iterm [$iterm getNet]]
-      $iterm disconnect
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || $pin_name ni {clk wclk rclk}} {
+      continue
     }
+    set gate NULL
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    $gate swapMaster [expr {$pin_name eq "rclk" ? $read_gate : $write_gate}]
+    set clock [$gate findITerm CLK]
+    lappend waiting [list $clock [$clock getNet]]
+    $clock disconnect
   }
 }
-puts "cts: [llength $waiting] macro clock pins taken off the tree"
+puts "cts: [llength $waiting] macro clock gates taken off the tree"
 
 # Trees of clk_dp and hclk, SLVT from the root down
 # Only the two roots are listed, so the builder buffers neither the gated
@@ -334,11 +362,11 @@ foreach name {clk_g4 clk_g3 scan_clk} {
   }
 }
 
-# SRAMs onto the leaf level
-# An SRAM clock pin loads 25 fF, as much as 50 flops, so each gets a buffer of
-# its own beside the pin, fed from the net that feeds the leaf buffer nearest
-# to it. The write clocks take a BUFx12f, and the read clocks a BUFx6f, which
-# loads hclk's few leaf-level nets less.
+# SRAM clock gates onto the leaf level
+# An SRAM clock pin loads 25 fF, as much as 50 flops, so its gate drives it
+# alone from beside the pin, fed from the net that feeds the leaf buffer
+# nearest to it. The write and pattern table clocks take an ICGx5, and the
+# read clocks an ICGx2, which loads hclk's few leaf-level nets less.
 proc leaf_buffers {root_net} {
   set buffers {}
   set todo [list $root_net]
@@ -367,8 +395,6 @@ proc leaf_buffers {root_net} {
 }
 
 set buffers_of {}
-set leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set read_master [$db findMaster BUFx6f_ASAP7_75t_SL]
 foreach pair $waiting {
   lassign $pair iterm root_net
   set key [$root_net getName]
@@ -386,25 +412,8 @@ foreach pair $waiting {
       set best [[$buffer findITerm A] getNet]
     }
   }
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set name "[$inst getName]_[[$iterm getMTerm] getName]"
-    set master $leaf_master
-    if {[[$iterm getMTerm] getName] eq "rclk"} {
-      set master $read_master
-    }
-    set buffer [odb::dbInst_create $block $master ${name}_leaf]
-    set net [odb::dbNet_create $block ${name}_leaf_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x [expr {$y / $row_height * $row_height}]
-    $buffer setPlacementStatus PLACED
-  } else {
-    $iterm connect $best
-  }
-  puts "cts: [$inst getName] on [$best getName], [format %.1f [ord::dbu_to_microns $nearest]] um from the leaf buffer"
+  $iterm connect $best
+  puts "cts: [[$iterm getInst] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $nearest]] um from the leaf buffer"
 }
 
 foreach inst $held {

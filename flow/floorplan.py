@@ -295,6 +295,88 @@ for index, bterm in enumerate(phy_pins):
         held += 1
 print(f"{held} port registers placed at their pins")
 
+# Macro clock gates
+# Each SRAM clock pin has a clock gate of its own, found as the only driver of
+# the pin's net. The gate takes its final drive here (an ICGx5 on a write or
+# pattern table clock, an ICGx2 on a read clock), so its place is legal as it
+# stands, and is put outside the halo at the pin's edge: on the pin's row
+# where that is free, else on the nearest free site of the rows next to it,
+# clear of the taps, the end caps and the gates placed before it. It stays
+# FIRM through placement (flow/global_place.tcl) and the clock tree stage
+# feeds it in place of a leaf buffer, so the gated wire to the pin stays
+# under a few microns.
+macro_clock_pins = {"fakeregfile_128x64": ("wclk", "rclk"), "fakeram_256x64": ("clk",)}
+db = block.getDataBase()
+gate_masters = {"wclk": "ICGx5_ASAP7_75t_SL", "clk": "ICGx5_ASAP7_75t_SL", "rclk": "ICGx2_ASAP7_75t_SL"}
+taken = []
+for inst in block.getInsts():
+    if inst.getPlacementStatus() in ("FIRM", "PLACED", "LOCKED") and not inst.getMaster().isBlock():
+        box = inst.getBBox()
+        taken.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    taken.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+row_spans = {}
+for row in block.getRows():
+    box = row.getBBox()
+    row_spans.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+
+
+def free(x0, y0, x1, y1):
+    if not any(a <= x0 and x1 <= b for a, b in row_spans.get(y0, [])):
+        return False
+    return not any(x0 < bx1 and bx0 < x1 and y0 < by1 and by0 < y1 for bx0, by0, bx1, by1 in taken)
+
+
+gates = 0
+for inst in macros:
+    box = inst.getBBox()
+    for name in macro_clock_pins[inst.getMaster().getName()]:
+        iterm = inst.findITerm(name)
+        net = iterm.getNet()
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()] if net else []
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("ICG"):
+            raise SystemExit(f"{inst.getName()}/{name} is not driven by a clock gate")
+        gate = drivers[0].getInst()
+        master = db.findMaster(gate_masters[name])
+        if master is None:
+            raise SystemExit(f"no master {gate_masters[name]}")
+        gate.swapMaster(master)
+        pin = iterm.getBBox()
+        pin_x = (pin.xMin() + pin.xMax()) / 2
+        pin_y = (pin.yMin() + pin.yMax()) / 2 / dbu
+        width = to_dbu(master.getWidth() / dbu)
+        height = to_dbu(row_height)
+        west = pin_x - box.xMin() < box.xMax() - pin_x
+        if west:
+            first_x = to_dbu(snap(box.xMin() / dbu - halo - master.getWidth() / dbu - site_width,
+                                  site_width, core_x0) - site_width)
+        else:
+            first_x = to_dbu(snap(box.xMax() / dbu + halo, site_width, core_x0))
+        pin_row = to_dbu(snap(pin_y - row_height, row_height, core_y0))
+        place_at = None
+        for step in range(40):
+            x = first_x - step * to_dbu(site_width) if west else first_x + step * to_dbu(site_width)
+            for rows in (0, 1, -1, 2, -2):
+                y = pin_row + rows * height
+                if free(x, y, x + width, y + height):
+                    place_at = (x, y)
+                    break
+            if place_at:
+                break
+        if place_at is None:
+            raise SystemExit(f"no free site beside {inst.getName()}/{name}")
+        x, y = place_at
+        gate.setOrient(row_orient[y])
+        gate.setLocation(x, y)
+        gate.setPlacementStatus("FIRM")
+        taken.append((x, y, x + width, y + height))
+        distance = abs((x + width / 2) - pin_x) / dbu + abs((y + height / 2) / dbu - pin_y)
+        print(f"  {gate.getName():56s} {master.getName():20s} ({x / dbu:8.3f}, {y / dbu:8.3f}) "
+              f"for {inst.getName()}/{name}, {distance:.2f} um from the pin")
+        gates += 1
+print(f"{gates} macro clock gates placed at their pins")
+
 # Result
 stdcell_area = sum(inst.getMaster().getArea() for inst in block.getInsts()
                    if not inst.getMaster().isBlock()) / dbu**2

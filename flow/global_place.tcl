@@ -22,12 +22,31 @@ foreach {cell port} [concat $::env(TIE_HIGH) $::env(TIE_LOW)] {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -keep_resize_below_overflow 0
 
-# The port registers, fixed at their pins so far, may now be legalized.
+# The port registers, fixed at their pins so far, may now be legalized. The
+# macro clock gates stay where the floorplan put them, beside their pins.
+proc drives_macro {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+set macro_gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] == "FIRM" && ![[$inst getMaster] isBlock]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [drives_macro $inst]} {
+      incr macro_gates
+      continue
+    }
     $inst setPlacementStatus PLACED
   }
 }
+puts "global place: $macro_gates macro clock gates kept at their pins"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -206,7 +206,8 @@ module lane #(
     .write      (table_write),
     .address    (table_address),
     .write_data (table_write_data),
-    .read_data  (table_read_data)
+    .read_data  (table_read_data),
+    .scan_en    (scan_en)
   );
 
   // Bank b holds ring addresses b, b + 4, ...
@@ -218,7 +219,8 @@ module lane #(
     .read_clock    (hclk),
     .read_enable   (bank_read_enable),
     .read_address  (bank_read_address),
-    .read_data     (bank_read_data)
+    .read_data     (bank_read_data),
+    .scan_en       (scan_en)
   );
 
 endmodule
