@@ -173,11 +173,24 @@ HRESP high, then both high).
 A write to a read-only register, or to a bit not listed, is ignored with
 OKAY, and such bits read 0.
 
-REVISION tells metal revisions of one set of base layers apart. It holds no
-state and needs no reset: it reads its value in every data phase that the
-slave answers, the first one after hresetn included. Releases up to 2.2 have
-no REVISION register, and 0x000C reads 0 there like any unlisted hclk
-address, so firmware reads 0 as the base layers without a metal change.
+REVISION tells the block's releases apart. It holds no state and needs no
+reset: it reads its value in every data phase that the slave answers, the
+first one after hresetn included. Releases up to 2.2 have no REVISION
+register, and 0x000C reads 0 there like any unlisted hclk address. The value
+is set by tie cells of two spare groups, so a metal revision changes only
+those ties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Release
+   * - 0
+     - 2.2 and earlier (no register)
+   * - 1
+     - 2.3, metal revision 1 of release 2.2's base layers
+   * - 2
+     - 3.0, a new set of base layers with the SRAM clock gates
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -233,8 +246,8 @@ hclk registers
    * - 0x000C
      - REVISION
      - RO
-     - [3:0] metal revision: 1 in release 2.3, one more in each later metal
-       revision. Other bits read 0
+     - [3:0] release: 1 in release 2.3, 2 in release 3.0 (see below).
+       Other bits read 0
 
 Datapath registers
 ------------------

@@ -1,4 +1,4 @@
-# Metal revision 1: the REVISION register from spare cells
+# The REVISION register from spare cells, at the value of release 3.0
 # The RTL and testbench changes are patches, applied to a copy in
 # $(REVISION_DIR)/source, so the frozen RTL and tests stay as they are.
 
@@ -51,7 +51,7 @@ $(REVISION_DIR)/synth/1_synth.v: $(REVISION_DIR)/design.json flow/synth.tcl $(AB
 
 # The ECO on the spares database: spares found by name, nets by structure,
 # only the touched nets routed, on M2 to M4
-export REVISION_NUMBER = 1
+export REVISION_NUMBER = 2
 
 $(REVISION_DIR)/eco.odb: $(REVISION_START) eco/revision.tcl eco/route.tcl eco/route_held.py eco/wire_shapes.py flow/load.tcl
 	@mkdir -p $(REVISION_DIR)/logs

@@ -10,7 +10,7 @@
  );
  
    localparam logic [31:0] IDENTIFIER = 32'h5245_4941;
-+  localparam logic [3:0] REVISION = 4'd1;
++  localparam logic [3:0] REVISION = 4'd2;
  
    logic config_lost;
    logic [31:0] scratch;

@@ -347,7 +347,7 @@
  
 -  localparam logic [31:0] ID_VALUE = 32'h52454941;
 +  localparam logic [31:0] ID_VALUE       = 32'h52454941;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0001;
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0002;
  
    function automatic logic [15:0] seq_select_addr(int state);
      return 16'h1010 + 16'(8 * state);
