@@ -8,6 +8,10 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
-# Power on the workload run (gen4, TT)
+# Release 3.0's power goal on the workload run (gen4, TT)
+[[goal]]
+figure = "power_mw"
+max = 125
+
 [power]
 workload = "test=workload"

@@ -20,6 +20,10 @@ keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 figure = "hold_slack_ns"
 min = 0.010
 
-# Power on the workload run (gen4, TT)
+# Release 3.0's power goal on the workload run (gen4, TT)
+[[goal]]
+figure = "power_mw"
+max = 125
+
 [power]
 workload = "test=workload"

@@ -23,6 +23,10 @@ layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 figure = "hold_slack_ns"
 min = 0.010
 
-# Power on the workload run (gen4, TT)
+# Release 3.0's power goal on the workload run (gen4, TT)
+[[goal]]
+figure = "power_mw"
+max = 125
+
 [power]
 workload = "test=workload"

@@ -21,6 +21,10 @@ reason = "spare flops are clocked from the nearest leaf net so that a metal-only
 figure = "hold_slack_ns"
 min = 0.010
 
-# Power on the workload run (gen4, TT)
+# Release 3.0's power goal on the workload run (gen4, TT)
+[[goal]]
+figure = "power_mw"
+max = 125
+
 [power]
 workload = "test=workload"
