@@ -10,7 +10,12 @@ requirements and that plan alone, which added C-1 to C-11. H-1 was added
 when the block's hold margin was set after release 2.0. The spare cell plan
 (specification, "Spare cells") was read from the requirements and the
 specification alone, which added S-1 to S-5. The metal revision plan
-(specification, "Metal revisions") added MR-1 to MR-8 when it was written. A row's test is a bench run (``+test=NAME``), a flow run or one of
+(specification, "Metal revisions") added MR-1 to MR-8 when it was written.
+The SRAM clock gating plan of release 3.0 (specification, "Clock gates on the
+SRAM clocks") was read from the requirements and the specification alone,
+working through a capture at the full word rate, a trigger as a gate closes,
+a capture read right after done, a table load and the next event, a rate
+change, scan shift and each reset alone, which added P-1 to P-7. A row's test is a bench run (``+test=NAME``), a flow run or one of
 the project's scripts. Findings that only a routed layout can show are open
 until that run exists.
 
@@ -399,3 +404,110 @@ until that run exists.
      - The figure was removed. The run record gives the measured slack of
        ahb_hrdata[3:0] before and after the ECO.
      - runs/revision-01.rst
+   * - P-1
+     - A pattern-table load and the first injection after it, and a rate
+       change. The plan said that table_enable decodes the held hclk access
+       address and write flag, so the four table gates would have had an
+       enable launched in hclk. The gate's latch closes at a clk_dp edge that
+       has no fixed relation to an hclk edge, and a held field that changed
+       there could let a pulse through, while the plan gave only set_max_delay
+       and no hold on that path.
+     - serious
+     - The RTL was read: the decode takes the access bus (access_write and
+       access_address), which access_response loads into clk_dp registers
+       from the held fields at the edge that raises lane_table_access. Every
+       table gate enable is therefore launched in clk_dp. The plan now says so
+       and names lane_table_access throughout.
+     - sign-off's crossings and slack checks on release 3.0's databases (no
+       hclk register ahead of a clk_dp gate, hold with the 10 ps margin at
+       every gate); the bench's table load and injection runs on the RTL and
+       netlists
+   * - P-2
+     - hresetn alone during a window read. The plan said that every read gate
+       is low while hresetn is low. Assertion is asynchronous, and the edge at
+       which hresetn falls may or may not clear the slave's state and its
+       address-phase register, so a read whose DECODE cycle ends there can
+       pass one more read clock edge, and an unsettled address bit can reach
+       the gate's enable at that edge.
+     - minor
+     - The plan states the behaviour as it is: the first edge that samples
+       hresetn low closes every read gate, and the edge at which it falls
+       may pass one read edge, as ren_in did with the free clock of release
+       2.3. A read port keeps no state beyond rdata_out, which no port uses
+       before the next window read loads it. The reset clear is not moved
+       behind the synchronizer, because that would change the slave's
+       response in the cycles after hresetn falls, and every port keeps
+       release 2.3's behaviour.
+     - the bench's reset runs (hresetn alone in mid-traffic and in each
+       cycle of a transfer) on the RTL and netlists
+   * - P-3
+     - Scan shift and the mutant run. The plan did not say what holds scan_en
+       at 0 in the runs that judge the gates, and a gate's enable held at 1 or
+       its test pin cut changes no port, so such mutants would survive every
+       bench run. make scan-sim compares only scan_out and does not see a
+       macro clock that stays still in shift.
+     - minor
+     - The plan names both sources: the testbench holds scan_mode and scan_en
+       at 0 in every functional run, and sign-off's [[inserted]] table holds
+       them at 0 for the RTL and synthesized netlist. A mutant on a new
+       enable gets sign-off's proof or is set aside as a change of a RAM's
+       pins while idle; the mutant run lists which. That make scan-sim does
+       not check the macro clock pins in shift is listed as a weakness in
+       the specification.
+     - sign-off's mutants check on the gated RTL; make scan-sim on the final
+       netlists (chains only)
+   * - P-4
+     - Clock pin slew at the 36 macro pins. The plan gave the gates the drive
+       names of the buffers of release 2.3 (an ICGx5 for a BUFx12f, an ICGx2
+       for a BUFx6f), which have less drive. On a 25 fF pin an ICGx2 gives
+       about 79 ps of slew at TT in its Liberty table, over the 60 ps limit.
+     - serious
+     - The gates are sized for the pin from the Liberty tables: an ICGx8DC on
+       wclk and clk (about 22 ps at TT, 33 ps at SS) and an ICGx5 on rclk
+       (about 36 ps at TT). The limit itself is sign-off's clock pin slew at
+       TT; the SDC sets no clock-path transition limit.
+     - sign-off's clocks check (clock pin slew at TT) on release 3.0's
+       databases, and the slews at SS in the run record
+   * - P-5
+     - Tree targets at the macro clock pins. Each gate's clock pin joins a
+       leaf-feeding net after the tree is balanced, and the plan gave no
+       figure for what that adds to the net, nor said whether make
+       clock-check counts the macro pins in skew and insertion.
+     - minor
+     - The procedure is release 2.3's, where a BUFx12f or BUFx6f took the
+       same place. The plan now says that make clock-check counts the 20
+       clk_dp macro clock pins in skew and insertion, and that sign-off's
+       clock check takes every macro pin's slew. If a leaf-feeding net misses
+       its budget with a gate on it, the gate gets a BUFx16f beside the net's
+       driver as the register gates do.
+     - make clock-check on release 3.0's revision database in gen4, gen3 and
+       shift; the run record's clock figures against release 2.3's
+   * - P-6
+     - The power figures did not match the stated energy. The plan said
+       1.345 pJ on every rising edge, which gives 35.6 mW over the 36 pins,
+       not the 71 mW stated, and then the 125 mW goal could not be reached by
+       the gates alone. It gave no edge rate per pin and did not name the
+       configurations that the goal covers.
+     - serious
+     - The macros' Liberty was read: the clock pins draw 1.345 pJ on the rise
+       and 1.345 pJ on the fall, 2.69 pJ a cycle, which gives the 3.03, 0.67
+       and 3.03 mW per pin and 71.3 mW in all. The plan gives the workload's
+       enable rates, the expected power after gating (about 95 mW) and the
+       four configurations that carry the goal.
+     - sign-off's power check (power_mw) on the four databases of release
+       3.0; runs/power-01.rst for the breakdown before the change
+   * - P-7
+     - Release identity and the base-layer check. Release 3.0 adds cells, so
+       it cannot be a metal revision of release 2.2, but the plan did not say
+       so. The base-layer check would run against release 2.2's record and
+       fail, make would replay release 2.2's change lists on the new routing,
+       and REVISION would read 1 as in release 2.3.
+     - serious
+     - Release 3.0 is a new set of base layers (specification, "Metal
+       revisions"). Release 2.3's change lists were removed, so a build of
+       3.0 times its own flavour swaps, hold ECO and spares hold pass, and
+       make lists-record writes 3.0's lists and base-layer record. REVISION
+       reads 2 in release 3.0 (doc/interface.rst), built by the revision ECO
+       from two spare groups as in release 2.3.
+     - make signoff from a clean checkout with 3.0's record (base-layer check
+       and its bad input); the patched bench's REVISION checks at value 2

@@ -1159,16 +1159,25 @@ Clock gates on the SRAM clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 3.0 gates the clock of every macro clock pin. In the kit's Liberty
-each macro clock pin draws 1.345 pJ on every rising edge whatever its enables
-do, so with free clocks a capture bank's write clock costs about 3.0 mW at
-1,125 MHz, its read clock about 0.7 mW at 250 MHz and a pattern table's
-clock about 3.0 mW, some 71 mW over the 36 pins on the gen4 workload at TT.
-A lane writes one of its four banks per captured word, reads a bank only when
+each macro clock pin draws 1.345 pJ on each edge, rising and falling, whatever
+its enables do, which is 2.69 pJ a cycle. With free clocks a capture bank's
+write clock therefore costs 3.03 mW at 1,125 MHz, its read clock 0.67 mW at
+250 MHz and a pattern table's clock 3.03 mW, 71.3 mW over the 36 pins. A
+lane writes one of its four banks per captured word, reads a bank only when
 the fabric reads capture data, and uses its pattern table only at loads and
 injection events, so most of those edges do no work. The goal is at most
-125 mW on sign-off's power figure (power_mw) for the gen4 workload at TT, in
-every configuration of release 3.0, against 161.2 mW in release 2.3
-(route-11). The breakdown that the change rests on is in runs/power-01.rst.
+125 mW on sign-off's power figure (power_mw) for the gen4 workload at TT in
+each of release 3.0's four configurations (signoff/rangeley_eia.toml,
+_eco, _spares and _rev1), against 161.2 mW in release 2.3 (route-11). The
+breakdown that the change rests on is in runs/power-01.rst.
+
+On the gen4 workload a capture bank's write enable is high in about 4.5% of
+the clk_dp cycles and its read enable in about 0.5% of the hclk cycles, so
+gating leaves roughly 0.14 mW of the write clock and nothing measurable of the
+read clock, and the 36 pins together come to a few milliwatts, with the
+gates' own clock pins (2.4 or 6.4 fF each) adding about 0.1 mW. The
+expected block power is therefore about 95 mW, 30 mW under the goal, and no
+register group needs a gate of its own for it.
 
 Gates. Every macro clock pin has its own ``cell_clock_gate`` (an ICG), 36 in
 all, instantiated in the SRAM wrapper that owns the pin:
@@ -1195,9 +1204,10 @@ all, instantiated in the SRAM wrapper that owns the pin:
      - clk_dp
      - clk
      - table_enable = table_read or table_request_read or table_request_write,
-       a decode of clk_dp registers (the injector's round state,
-       lane_table_access, inj_busy) and of the held access address and write
-       flag
+       a decode of clk_dp registers: the injector's round state, inj_busy,
+       and the access bus (lane_table_access, access_write, access_address),
+       which access_response loads from the held hclk registers at the edge
+       that raises lane_table_access
 
 Each gate's enable is the enable pin of the port that it clocks (wen_in,
 ren_in, ce_in), the same net. The macro acts on a rising edge only when that
@@ -1218,25 +1228,24 @@ writes the word. At the full word rate each bank's gate opens in one cycle of
 four. A capture read decodes in the slave's DECODE cycle, and the read gate
 passes the hclk edge at its end, which loads rdata_out for the CAPTURE_DATA
 cycle. A pattern table access opens the table's gate for the one cycle in
-which table_access is high, and an injection round for each ROUND_READ cycle.
+which lane_table_access is high, and an injection round for each ROUND_READ
+cycle.
 
 Clock gating check. The ICG has setup and hold arcs from ENA to the rising
 edge of CLK in its Liberty view, so each enable is timed as a path to its
 gate like any register input: within one clk_dp cycle (888.9 ps in gen4,
 1,600 ps in gen3) for the write and table gates, and one hclk cycle (4 ns)
 for the read gates, with the hold margin of the block at every corner. Every
-enable is launched in its own gate's clock domain. The held access address
-and write flag in table_enable come from hclk, but change only while the
-request is low (see Crossings), so they are steady from several clk_dp
-cycles before lane_table_access rises until after it falls, and their
-crossing keeps the existing constraint (set_max_delay of one clk_dp period,
-no hold). sign-off's slack check takes these arcs in every mode and corner
-with the gating checks of the combinational clock cells.
+enable is launched in its own gate's clock domain, so no enable path is a
+crossing or carries an exception. sign-off's slack check takes these arcs in
+every mode and corner with the gating checks of the combinational clock
+cells, and its crossing check finds no hclk register ahead of a clk_dp
+gate.
 
 Rate change. The gates sit below the clock mux. While the mux switches,
 clk_dp stops low for up to about 10 ns, so the gates' latches stay open and
 follow enables that cannot change, since every one of them is launched by
-clk_dp or held. The first edge of the new clock is gated by the enable that
+clk_dp. The first edge of the new clock is gated by the enable that
 stood before the stop, as the macro would sample it, so a capture that runs
 across the switch writes every word to its bank as before.
 
@@ -1245,8 +1254,11 @@ scan_en at 1) every gate is open and the macros see scan_clk through the
 clock mux and the hclk test mux, as they did without gates, and their enables
 are whatever the chains hold. With scan_en low in a capture cycle the gates
 follow the functional enables. The gates are off the scan chains (an ICG is
-not a scan flop), and sign-off's mutant proof treats an ICG's test pin as
-held at 0, since [[inserted]] holds scan_en at 0.
+not a scan flop). The testbench holds scan_mode and scan_en at 0 in every
+functional run, and sign-off's configuration holds them at 0 for the RTL and
+synthesized netlist (its [[inserted]] table), so a mutant on a gate's test
+pin shows at no port there. make scan-sim checks the chains only, and does
+not check that the macro clock pins toggle in shift.
 
 Resets. Neither reset acts on a gate; each gate closes because its enable is
 a reset value.
@@ -1261,30 +1273,44 @@ a reset value.
   the first clk_dp cycle after the reset ends every enable is still low, and
   the first one to rise is the write of a new capture or the first table
   access.
-* hresetn alone, in mid-capture: the slave's state returns to IDLE, so
-  capture_read and every read gate are low while hresetn is low and in the
-  first hclk cycle after it, since a transfer issued then waits with
-  HREADYOUT low until the synchronized reset has ended. The clk_dp side goes
-  on, and the write gates go on opening for each captured word.
+* hresetn alone, in mid-capture: the slave's state register and its
+  address-phase register take hresetn from the pin as a synchronous clear,
+  so from the first hclk edge that samples hresetn low the state is IDLE and
+  capture_read and every read gate are low. The edge at which hresetn falls
+  may sample it either way, since assertion is asynchronous, and a window
+  read whose DECODE cycle ends at that edge may still pass one read clock
+  edge, as its ren_in did in release 2.3. A read port holds no state beyond
+  rdata_out, which no port uses before the next window read loads it again.
+  After release, a transfer issued in the first cycle waits with HREADYOUT
+  low until the synchronized reset has ended, so the read gates stay closed
+  in that cycle. The clk_dp side goes on, and the write gates go on opening
+  for each captured word.
 * At power-up, before either reset, the latches hold unknown values until
   the first low phase of their clock after the enable registers have taken
   their reset values; four-state simulation (make xsim) runs with the
   clocks running and checks only the control outputs, as before.
 
 Clock tree. The gates are placed by flow/floorplan.py, which finds each
-macro clock pin's only driver by query, gives it its final drive (an ICGx5
-for wclk and clk, an ICGx2 for rclk, the drives of the buffers that fed the
-pins in release 2.3) and fixes it just outside the macro's halo on the pin's
-row or the nearest free row, on the channel side where the pin is. It stays
+macro clock pin's only driver by query, gives it its final drive and fixes it
+just outside the macro's halo on the pin's row or the nearest free row, on
+the channel side where the pin is. A pin loads 25 fF, on which an ICGx2 would
+give about 79 ps of slew at TT, so wclk and clk take an ICGx8DC (about 22 ps
+at TT and 33 ps at SS in its Liberty table) and rclk an ICGx5 (about 36 ps
+at TT), whose 2.4 fF clock pin loads hclk's few leaf-level nets less than
+the ICGx8DC's 6.4 fF. It stays
 fixed through placement. flow/cts.tcl takes each gate's CLK pin off the tree
 while the tree is built, so the builder sees neither the gate nor the macro,
 and afterwards connects it to the net that feeds the leaf buffer nearest to
 it. The gate so takes the place of a leaf buffer: its macro's clock pin is
 one stage below the leaf-feeding level, as a register's clock pin is, and
-its gated net is a few microns long with one load. The clock targets stand:
-clk_dp skew 80 ps, insertion under 350 ps in each mode, the PHY registers'
-gen4 and gen3 insertion within 20 ps of each other, clock pin slew 60 ps at
-TT, SLVT at most 32% of cells.
+its gated net is a few microns long with one load. In release 2.3 a BUFx12f
+or BUFx6f took the same place with the same procedure. The clock targets
+stand: clk_dp skew 80 ps, insertion under 350 ps in each mode, the PHY
+registers' gen4 and gen3 insertion within 20 ps of each other, clock pin
+slew 60 ps at TT, SLVT at most 32% of cells. make clock-check counts the 20
+clk_dp macro clock pins with the registers in skew and insertion, and
+sign-off's clock check takes the slew at every clock pin, the 36 macro pins
+included.
 
 Register groups. The registers already sit behind clock gates wherever they
 hold configuration or capture data (see Clock tree, Clock gates). Whether a

@@ -199,9 +199,9 @@ foreach cell $cells {
 # register tree, which clocked them well ahead of the registers beside them,
 # and drove four read clocks (rclk) from one leaf, so every SRAM clock gate
 # joins its register tree at the leaves afterwards. The gate takes the place
-# of a leaf buffer beside its pin, at the drive that the buffer had.
-set write_gate [$db findMaster ICGx5_ASAP7_75t_SL]
-set read_gate [$db findMaster ICGx2_ASAP7_75t_SL]
+# of a leaf buffer beside its pin.
+set write_gate [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set read_gate [$db findMaster ICGx5_ASAP7_75t_SL]
 set waiting {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -365,8 +365,7 @@ foreach name {clk_g4 clk_g3 scan_clk} {
 # SRAM clock gates onto the leaf level
 # An SRAM clock pin loads 25 fF, as much as 50 flops, so its gate drives it
 # alone from beside the pin, fed from the net that feeds the leaf buffer
-# nearest to it. The write and pattern table clocks take an ICGx5, and the
-# read clocks an ICGx2, which loads hclk's few leaf-level nets less.
+# nearest to it, at the drive that the floorplan gave it.
 proc leaf_buffers {root_net} {
   set buffers {}
   set todo [list $root_net]

@@ -297,9 +297,13 @@ print(f"{held} port registers placed at their pins")
 
 # Macro clock gates
 # Each SRAM clock pin has a clock gate of its own, found as the only driver of
-# the pin's net. The gate takes its final drive here (an ICGx5 on a write or
-# pattern table clock, an ICGx2 on a read clock), so its place is legal as it
-# stands, and is put outside the halo at the pin's edge: on the pin's row
+# the pin's net. The gate takes its final drive here, so its place is legal as
+# it stands. A pin loads 25 fF. At the Liberty tables' 23 fF point an ICGx2
+# gives 79 ps of slew at TT against the limit of 60, so a write or pattern
+# table clock takes an ICGx8DC (22 ps at TT, 33 ps at SS) and a read clock an
+# ICGx5 (36 ps at TT), whose 2.4 fF clock pin loads hclk's few leaf-level nets
+# less than the ICGx8DC's 6.4 fF. The gate is put outside the halo at
+# the pin's edge: on the pin's row
 # where that is free, else on the nearest free site of the rows next to it,
 # clear of the taps, the end caps and the gates placed before it. It stays
 # FIRM through placement (flow/global_place.tcl) and the clock tree stage
@@ -307,7 +311,7 @@ print(f"{held} port registers placed at their pins")
 # under a few microns.
 macro_clock_pins = {"fakeregfile_128x64": ("wclk", "rclk"), "fakeram_256x64": ("clk",)}
 db = block.getDataBase()
-gate_masters = {"wclk": "ICGx5_ASAP7_75t_SL", "clk": "ICGx5_ASAP7_75t_SL", "rclk": "ICGx2_ASAP7_75t_SL"}
+gate_masters = {"wclk": "ICGx8DC_ASAP7_75t_SL", "clk": "ICGx8DC_ASAP7_75t_SL", "rclk": "ICGx5_ASAP7_75t_SL"}
 taken = []
 for inst in block.getInsts():
     if inst.getPlacementStatus() in ("FIRM", "PLACED", "LOCKED") and not inst.getMaster().isBlock():
