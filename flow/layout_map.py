@@ -41,6 +41,7 @@ groups = [
     ("buffers", re.compile(r"."), 0xc9c2bd, "hold, port, repair buffers"),
 ]
 physical_only = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+macro_clock_pins = {"wclk", "rclk", "clk"}
 pin_styles = [
     ("rx", re.compile(r"^phy_rx"), 0x17becf, "phy_rx pins"),
     ("tx", re.compile(r"^phy_tx"), 0xd62728, "phy_tx pins"),
@@ -71,6 +72,8 @@ die = None
 components = []
 pins = []
 wires = {key: [] for key in trunk_nets}
+masters = {}
+macro_gates = set()
 section = None
 statement = []
 with open(def_path) as file:
@@ -100,6 +103,7 @@ with open(def_path) as file:
 
         if section == "COMPONENTS":
             master = tokens[2]
+            masters[name] = master
             if physical_only.match(master):
                 continue
             for index, token in enumerate(tokens):
@@ -121,6 +125,11 @@ with open(def_path) as file:
             pins.append((name, float(tokens[index + 2]) / units, float(tokens[index + 3]) / units))
 
         elif section == "NETS":
+            # The clock gate of an SRAM clock pin is the GCLK pin on that pin's net
+            connections = re.findall(r"\( (\S+) (\S+) \)", " ".join(tokens[:tokens.index("+")] if "+" in tokens else tokens))
+            if any(masters.get(unescape(inst), "").startswith("fake") and pin in macro_clock_pins
+                   for inst, pin in connections):
+                macro_gates.update(unescape(inst) for inst, pin in connections if pin == "GCLK")
             kind = next((key for key, pattern in trunk_nets.items() if pattern.match(name)), None)
             if kind is None:
                 continue
@@ -174,6 +183,7 @@ def layer(key, colour, frame=None, fill=True, width=1):
 # Lowest first: cells, macros, trunks, pins, text
 for key, _, colour, _ in groups:
     layer(key, colour)
+layer("macro_gate", 0x00a5d6)
 layer("macro", 0x000000, 0x000000, False, 2)
 for key in trunk_nets:
     layer(f"trunk_{key}", trunk_colours[key])
@@ -191,6 +201,7 @@ def shapes(key):
 shapes("die").insert(die)
 
 counts = {key: 0 for key, *_ in groups}
+gates_drawn = 0
 for name, master, box in components:
     if master.startswith("fake"):
         shapes("macro").insert(box)
@@ -200,6 +211,12 @@ for name, master, box in components:
         text.halign = pya.HAlign.HAlignCenter
         text.valign = pya.VAlign.VAlignCenter
         shapes("text").insert(text)
+        continue
+    if name in macro_gates:
+        gates_drawn += 1
+        half = 1.5
+        box = pya.DBox(box.center().x - half, box.center().y - half, box.center().x + half, box.center().y + half)
+        shapes("macro_gate").insert(box)
         continue
     key = next(key for key, pattern, *_ in groups if pattern.match(name))
     counts[key] += 1
@@ -234,6 +251,8 @@ legend_order += [key for key in ("eco", "spare", "used") if counts[key]]
 labels = {key: label for key, _, _, label in groups}
 entries = [(key, labels[key]) for key in legend_order]
 entries += [("macro", "capture banks B0 to B3, pattern table")]
+if gates_drawn:
+    entries += [("macro_gate", "SRAM clock gates")]
 entries += [(f"trunk_{key}", trunk_labels[key]) for key in trunk_nets]
 entries += [(key, label) for key, _, _, label in pin_styles]
 columns = 3
@@ -274,5 +293,5 @@ image_height = int(round(image_width * frame.height() / frame.width()))
 view.save_image(png_path, image_width, image_height)
 
 summary = ", ".join(f"{key} {count}" for key, count in counts.items())
-print(f"layout_map: {len(components)} cells ({summary}), {len(pins)} pins, "
+print(f"layout_map: {len(components)} cells ({summary}, SRAM clock gates {gates_drawn}), {len(pins)} pins, "
       f"{sum(len(segments) for segments in wires.values())} trunk segments, {png_path} {image_width} x {image_height}")

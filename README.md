@@ -25,10 +25,54 @@ down to the third buffer level.
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the notes for
 chip integration are in [doc/integration.rst](doc/integration.rst), and the
-review table is [doc/design_review.rst](doc/design_review.rst). The RTL is
-frozen at commit d5a2fdb.
+review table is [doc/design_review.rst](doc/design_review.rst). The RTL was
+frozen at commit d5a2fdb up to release 2.3. The freeze was lifted for release
+3.0's clock gates on the 36 SRAM clock pins, because about 71 mW of release
+2.3's 161.2 mW went to macro clock edges that do no work (doc/specification.rst,
+"Clock gates on the SRAM clocks"), and the RTL is frozen again at commit
+cd2ab3f.
 
 ## Status
+
+### Release 3.0: SRAM clock gates (in progress, not signed off)
+
+Release 3.0 is the block's first full-layer respin: the same function,
+outline, pins, pin order and macro places as release 2.3, with a clock gate
+(cell_clock_gate, an ICG with its test enable on scan_en) on each of the 36
+macro clock pins, opened by that pin's own port enable (doc/specification.rst,
+"Clock gates on the SRAM clocks"; review rows P-1 to P-7). The floorplan
+finds each gate by query and fixes it beside its pin, and the clock tree
+stage feeds it in place of release 2.3's leaf buffer. REVISION reads 2
+(doc/interface.rst). Every configuration of release 3.0 carries a goal of
+at most 125 mW on sign-off's power figure (gen4 workload at TT), against
+161.2 mW in release 2.3 (route-11).
+
+Done so far, at commit cd2ab3f for the RTL:
+
+- The locked bench passes 18 of 18 runs on the gated RTL; coverage and
+  mutants pass (signoff run --only lock,design,bench,mutants,coverage):
+  29 of 30 caught (2 others proved equivalent) and 18 of 20 control
+  mutants (1 proved equivalent). One survivor sits on a new enable:
+  u_lane[2].u_capture_bank[0].u_read_gate's ENA stuck at 1, which only adds
+  read clock edges while ren_in is low. No port can show it, and sign-off's
+  proof did not decide within its time limit, nor did its set-aside
+  analysis replace it. It stays listed as a survivor; the bars pass.
+- Release 2.3's change lists are removed, since they belong to release
+  2.2's routing; release 3.0's build times its own flavour swaps, hold ECO
+  and spares hold pass until `make lists-record` writes its lists. The
+  base-layer record (eco/lists/base_layers.txt, layers.json) is still
+  release 2.2's, so `make signoff` fails its base-layer check until 3.0's
+  record is committed.
+
+Open for release 3.0: the breakdown of release 2.3's power by group on its
+revision database (runs/power-01.rst, with the passthrough run from
+signoff/rangeley_eia_passthrough.toml), the databases and their change
+lists, one `make signoff` from a clean checkout with SIGNOFF PASS on the
+four configurations within 5 hours, the power goal, the LEF compared with
+release 2.3's by cmp, `make release`, and the run records.
+
+Release 2.3 stays the release of record until then. It rebuilds from its
+own commit: `git checkout 962628f; make signoff` (runs/route-11.rst).
 
 ### Release 2.3: metal revision 1 (run route-11, SIGNOFF PASS)
 
