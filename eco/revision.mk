@@ -39,7 +39,7 @@ revision-bench-frozen-rtl: $(REVISION_DIR)/design.json
 	  --only design,bench --out $(REVISION_DIR)/bench_frozen_rtl || status=$$?; \
 	test $$status -eq 1 || { echo "revision-bench-frozen-rtl: signoff exited $$status, not 1"; exit 1; }
 	! grep -h 'BENCH FAIL at' $(REVISION_DIR)/bench_frozen_rtl/bench/*.log | grep -v REVISION
-	grep -h 'BENCH FAIL at' $(REVISION_DIR)/bench_frozen_rtl/bench/*.log | head -n 5
+	grep -h -m 5 'BENCH FAIL at' $(REVISION_DIR)/bench_frozen_rtl/bench/*.log
 	@echo "revision-bench-frozen-rtl: the bench failed on REVISION alone, as it must"
 
 # The patched RTL through the frozen flow's synthesis, for equiv
