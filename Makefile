@@ -7,6 +7,7 @@ include flow/config.mk
 -include eco/revision.mk
 -include flow/signoff.mk
 -include flow/views.mk
+-include flow/power.mk
 -include flow/sim.mk
 include tests/mutants/mutants.mk
 
