@@ -183,7 +183,7 @@ def layer(key, colour, frame=None, fill=True, width=1):
 # Lowest first: cells, macros, trunks, pins, text
 for key, _, colour, _ in groups:
     layer(key, colour)
-layer("macro_gate", 0x00a5d6)
+layer("macro_gate", 0x00e5ff, 0x000000, True, 2)
 layer("macro", 0x000000, 0x000000, False, 2)
 for key in trunk_nets:
     layer(f"trunk_{key}", trunk_colours[key])
@@ -212,9 +212,10 @@ for name, master, box in components:
         text.valign = pya.VAlign.VAlignCenter
         shapes("text").insert(text)
         continue
+    # An SRAM clock gate is drawn as a 4 um square
     if name in macro_gates:
         gates_drawn += 1
-        half = 1.5
+        half = 2.0
         box = pya.DBox(box.center().x - half, box.center().y - half, box.center().x + half, box.center().y + half)
         shapes("macro_gate").insert(box)
         continue
