@@ -37,6 +37,17 @@ since the hold ECOs now route their own nets with every other net held.
 These databases equal route-08's up to global placement, so the outline,
 pins, pin order and power grid are the same.
 
+Release 3.0, in progress, is a new set of base layers with the same
+function, outline, pins, pin order and macro places as release 2.3. Each of
+the 36 macro clock pins gets its own clock gate, placed beside the pin, so
+the macros' clock power falls from about 71 mW to a few milliwatts on the
+gen4 workload, and REVISION reads 2. For the chip, the power figures and
+the drop map change, the timing views must be written again from release
+3.0's database (the macro clocks arrive through the gates, and every path
+inside the block is routed anew), and the hand-off LEF is to be identical
+to release 2.3's, which a cmp of the two files must show. Until release 3.0
+is signed off, the figures below are release 2.3's.
+
 Hand-off views
 --------------
 

@@ -65,3 +65,4 @@ route-09,2026-12-27,a5b4105,flow with mirror_cells from a clean checkout (identi
 revision-01,2026-12-27,1e66a87,metal revision 1 ECO: on route-08 spares database equiv and routing PASS (only M1-M4 and V1-V3 changed); on route-09 spares database 47 nets routed held; signoff run on rangeley_eia_rev1 --record SIGNOFF PASS (29 passed); revision-check PASS,9.2,0.0,11.8,0,0,-,-
 route-10,2026-12-27,baa89d9 b23d20b 595f41f 8fd3f40,make signoff from a clean checkout with replayed lists and held ECO routing: flow identical to route-09 through final.odb; base layers equal to the record; stopped at the revision (DRT-0155; fixed); remaining stages by their targets; SIGNOFF PASS on release (28) eco (29) spares (29) rev1 (29) and make release on rev1 (30),8.2,0.0,10.6,0,0,-,-
 route-11,2026-12-27,962628f,release 2.3: one make signoff from a clean checkout in 3 h 16 min (exit 0): every database equal to route-10's; base layers equal to the record; SIGNOFF PASS on release (28) eco (29) spares (29) rev1 (29); project checks passed on the revision database; make release on rev1 SIGNOFF PASS (30); masks M1-M4 V1-V3,8.2,0.0,10.6,0,0,-,-
+route-12,2026-12-28,cd2ab3f 58dccef,release 3.0 first build (SRAM clock gates; lists timed): stage by stage to the release database and the hold ECO (55 cells); clock estimates after the tree skew 62.9 ps insertion 333.9 ps PHY match 3.8 ps SLVT 14.8%; 0 overflow; 0 router violations; signoff on the release database passed 13 checks incl. slack (54 of 54) before the session ended; power not yet read,8.5,0.0,2.1,0,0,21744,61

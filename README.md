@@ -64,12 +64,34 @@ Done so far, at commit cd2ab3f for the RTL:
   release 2.2's, so `make signoff` fails its base-layer check until 3.0's
   record is committed.
 
+- Run route-12 (runs/route-12.rst, not a clean `make signoff`) built
+  release 3.0's release database stage by stage, with the flavour swaps
+  and hold ECO timed on its own routing. All 36 gates sit 1.26 to 2.35 um
+  from their pins. On the tree's estimates clk_dp skew is 62.9 ps at SS
+  (macro pins included), insertion at most 333.9 ps, the PHY registers'
+  gen4 and gen3 insertion 3.8 ps apart, SLVT 14.8%. Global routing had no
+  overflow, and detailed routing ended with 0 violations after 98 minutes
+  (34.1 GB at the peak).
+- Sign-off's run on that release database (signoff/rangeley_eia.toml)
+  passed lock, placement, size, structure, design, grid, crossings, equiv,
+  lvs, parasitics, electrical, slack and corners before this commit, with
+  setup at +8.5 ps in gen4 at SS, +273.8 ps in gen3 and +555.7 ps in shift,
+  and hold at +2.1 ps at FF before the hold ECO (release 2.3's release
+  database: +5.4 ps). Its other checks, the power figure among them, had
+  not ended; see runs/route-12.rst for where it stood.
+- The hold ECO, timed on route-12's routing, put in 55 delay cells for the
+  55 endpoints under 12 ps in some mode and corner (release 2.3: 142).
+
 Open for release 3.0: the breakdown of release 2.3's power by group on its
 revision database (runs/power-01.rst, with the passthrough run from
-signoff/rangeley_eia_passthrough.toml), the databases and their change
-lists, one `make signoff` from a clean checkout with SIGNOFF PASS on the
-four configurations within 5 hours, the power goal, the LEF compared with
-release 2.3's by cmp, `make release`, and the run records.
+signoff/rangeley_eia_passthrough.toml), the spares and revision databases
+and the change lists that `make lists-record` writes from them, one `make
+signoff` from a clean checkout with SIGNOFF PASS on the four configurations
+within 5 hours, the power goal, the LEF compared with release 2.3's by cmp,
+`make release`, doc/integration.rst's figures, and the run records. On this
+session's host the stages ran about twice as slowly as in route-11
+(detailed routing 98 minutes against 35.5), so the 5 hours of `make
+signoff` are at risk on such a host.
 
 Release 2.3 stays the release of record until then. It rebuilds from its
 own commit: `git checkout 962628f; make signoff` (runs/route-11.rst).
