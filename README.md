@@ -71,7 +71,8 @@ Done so far, at commit cd2ab3f for the RTL:
   (macro pins included), insertion at most 333.9 ps, the PHY registers'
   gen4 and gen3 insertion 3.8 ps apart, SLVT 14.8%. Global routing had no
   overflow, and detailed routing ended with 0 violations after 98 minutes
-  (34.1 GB at the peak).
+  (34.1 GB at the peak). runs/route-12-map.png draws that release
+  database with the 36 SRAM clock gates marked (flow/layout_map.py).
 - Sign-off's run on that release database (signoff/rangeley_eia.toml)
   passed lock, placement, size, structure, design, grid, crossings, equiv,
   lvs, parasitics, electrical, slack and corners before this commit, with
