@@ -98,10 +98,12 @@ Sign-off of the release database
 --------------------------------
 
 ``signoff run signoff/rangeley_eia.toml`` started at 03:23:43 on
-route-12's final.odb, beside the hold ECO. By 04:20 these checks had
+route-12's final.odb, beside the hold ECO. By 04:57 these checks had
 passed: lock, placement, size, structure, design, grid, crossings (13 of
 13, so no enable of the new gates crosses a clock), equiv, lvs, parasitics,
-electrical, slack (54 of 54) and corners. The worst slacks it read, in ps:
+electrical, slack (54 of 54), corners, macros, clocks (21 of 21, the clock
+pin slew at TT among them), exceptions and sdc. The worst slacks it read,
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +144,9 @@ The figures here are the release database's, before the hold ECO; the
 
 The bench, coverage, mutants, gatesim, the power and IR checks (whose
 activity is a simulation of the final netlist, still compiling at 04:20),
-drc, clocks and the rest had not ended when this record was written, so
-release 3.0 has no sign-off power figure yet.
+drc and the rest had not ended when this record was written (the
+workload's netlist simulation for power had started at 04:40), so release
+3.0 has no sign-off power figure yet.
 
 Hold ECO
 --------

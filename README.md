@@ -75,7 +75,8 @@ Done so far, at commit cd2ab3f for the RTL:
   database with the 36 SRAM clock gates marked (flow/layout_map.py).
 - Sign-off's run on that release database (signoff/rangeley_eia.toml)
   passed lock, placement, size, structure, design, grid, crossings, equiv,
-  lvs, parasitics, electrical, slack and corners before this commit, with
+  lvs, parasitics, electrical, slack, corners, macros, clocks (clock pin
+  slew at TT included), exceptions and sdc before this commit, with
   setup at +8.5 ps in gen4 at SS, +273.8 ps in gen3 and +555.7 ps in shift,
   and hold at +2.1 ps at FF before the hold ECO (release 2.3's release
   database: +5.4 ps). Its other checks, the power figure among them, had
