@@ -92,7 +92,8 @@
       "+test=hreset",
       "+test=dpreset",
       "+test=bothreset",
-      "+test=scan"
+      "+test=scan",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,8 @@
 // the trit index of its first group. A restart loads p = -ALIGN.start mod n,
 // and a slip moves p back by one bit, so every later boundary falls one bit
 // later. A codeword that a restart or a slip cut into is marked dirty and is
-// not judged.
+// not judged; a codeword that begins in or after the first word of a hunt is
+// whole and is judged.
 module codeword_aligner
   import rangeley_pkg::*;
 (
@@ -64,7 +65,6 @@ module codeword_aligner
   // The registers hold the position of the next valid word. A restart loads
   // them from the start position, so a word in the restart cycle still counts
   // in the old stream and the first word after it is bit 0 of the new one.
-  logic fresh;
   logic slip_request;
   logic slip_mark;
   logic codeword_dirty;
@@ -92,7 +92,9 @@ module codeword_aligner
   assign word_last_group = (next_bit >= 6'd37) ? 2'd0 : (next_bit >= 6'd26) ? 2'd1 : (next_bit >= 6'd15) ? 2'd2 : 2'd3;
 
   // Dirty codewords
-  assign word_dirty = fresh | slip_mark;
+  // The codeword that the first word of a hunt cuts into is dirty through
+  // codeword_dirty, which a restart sets; one that begins in it is whole.
+  assign word_dirty = slip_mark;
   assign first_dirty = word_zero ? word_dirty : (codeword_dirty | word_dirty);
 
   always_ff @(posedge clk) begin
@@ -152,15 +154,11 @@ module codeword_aligner
   // reset length.
   always_ff @(posedge clk) begin
     if (rst | restart) begin
-      fresh <= 1'b1;
       next_p <= start_p;
       next_word <= start_word;
       next_bit <= start_bit;
       next_trit_base <= 11'd0;
     end else begin
-      if (word_valid) begin
-        fresh <= 1'b0;
-      end
       if (word_valid | slip_request) begin
         next_p <= p_new;
         next_word <= word_new;

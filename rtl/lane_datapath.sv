@@ -60,6 +60,22 @@ module lane_datapath
 
   assign restart = restart_delay[2];
 
+  // The word at stage 0 in the restart cycle keeps its old-stream position
+  // and reaches stage 1 in the next cycle, after the analysis path has been
+  // cleared. It is kept out of the gearbox, so that no aligned word of the
+  // new hunt holds its bits and no aligned word of the old hunt is completed
+  // with bits that were not received there.
+  logic restart_passed;
+  logic gearbox_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_passed <= 1'b0;
+    end else begin
+      restart_passed <= restart;
+    end
+  end
+
   // Stage 0
   logic [55:0] raw0;
   logic valid0;
@@ -174,12 +190,14 @@ module lane_datapath
   logic [7:0] syndrome [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  assign gearbox_valid = valid[1] & ~restart_passed;
+
   rx_gearbox u_rx_gearbox (
     .clk               (clk),
     .rst               (rst),
     .clear             (restart),
     .gen3              (gen3),
-    .word_valid        (valid[1]),
+    .word_valid        (gearbox_valid),
     .word_bits         (bits[1]),
     .word_violation    (|violation1),
     .position_word     (position_word1),
