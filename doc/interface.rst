@@ -139,7 +139,8 @@ The slave has a 16-bit byte address and 32-bit data. Only word transfers
 (hsize = 2, haddr[1:0] = 0) are supported. Others get ERROR. IDLE and BUSY
 transfers get an OKAY with no wait states. Bursts are taken as single
 transfers. Every ERROR is the usual two-cycle response (HREADYOUT low with
-HRESP high, then both high).
+HRESP high, then both high). HREADYOUT is high and HRESP is OKAY in every
+cycle in which no transfer to the block is in its data phase.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +213,11 @@ Requests that meet
 * Writes of a match unit or sequencer register while capture or the sequencer
   is armed take effect in the next clk_dp cycle, and the order against hits
   in that cycle is free.
-* A write of RATE during a rate change is held until the change has ended,
-  and then starts another if its value differs.
+* A write of RATE during a rate change completes like any register write,
+  and RATE reads the value written. The change that it asks for waits. If the
+  value differs from the new generation, another change begins in the cycle
+  after the running one ends, so the one receive word sampled in that cycle
+  passes. RATE_STATUS.busy stays set through both.
 * Counter increments and SNAPSHOT in one cycle: the snapshot holds the value
   before the increment, and the counter keeps the increment. CLEAR and an
   increment in one cycle leave the counter at 0.
@@ -276,7 +280,10 @@ Global, at 0x1000:
      - SEQ_CTRL
      - RW
      - [1:0] last state (0). [8] arm: write 1 to arm, reads 1 while armed.
-       [9] force: write 1 to fire the trigger now, reads 0
+       [9] force: write 1 to fire the trigger now, reads 0. A write with
+       both arm and force fires the trigger and leaves the sequencer
+       disarmed. If last is rewritten below the state that the armed
+       sequencer is in, it goes on after state 3 at state 0
    * - 0x100C
      - TRIG
      - RW
@@ -307,7 +314,9 @@ Lane L, at 0x1100 + 0x100 L:
    * - 0x04
      - ALIGN_STATUS
      - RO
-     - [0] locked, [26:16] current offset
+     - [0] locked, [26:16] current offset, as the aligner holds them (the
+       specification, "Codeword alignment", gives the cycle in which they
+       change)
    * - 0x08
      - INJ_CTRL
      - WO
@@ -316,20 +325,24 @@ Lane L, at 0x1100 + 0x100 L:
      - INJ_STATUS
      - RO
      - [0] busy, [1] done, [2] aborted, [3] overflow (sticky until START),
-       [31:16] codeword count of the current codeword
+       [31:16] codeword count of the codeword at stage 1, 0 until codeword 0
+       begins
    * - 0x10
      - CAP_CTRL
      - RW
      - [8:0] depth D (0). Write with [16] = 1 to ARM, with [17] = 1 to STOP
-       (the depth is written either way)
+       (the depth is written either way). A capture takes D as it stands in
+       the cycle of the trigger, so a new depth written before the trigger
+       applies and one written after it does not
    * - 0x14
      - CAP_STATUS
      - RO
-     - [0] armed, [1] triggered, [2] done
+     - [0] armed, [1] triggered, [2] done. armed reads 0 once done is set
    * - 0x18
      - CAP_WINDOW
      - RO
-     - [9:0] count of valid words, [25:16] trigger index
+     - [9:0] count of valid words, [25:16] trigger index. Both change while
+       a capture runs and are final once done is set
    * - 0x1C
      - COUNT_CTRL
      - WO
@@ -389,11 +402,26 @@ Injection control
 
 START is taken only while the lane is locked and no injection runs. At any
 other time it is ignored and INJ_STATUS keeps its value. A START that is taken
-sets busy and clears done, aborted and overflow. When the list has ended and
-its last event has been applied, busy falls and done is set. STOP while
-injection runs, a loss of lock, a write of ALIGN and a rate change end the
-injection with aborted set and done left at 0. STOP while no injection runs is
-ignored.
+sets busy and clears done, aborted and overflow. The injector reads entry 0
+when the first codeword after START begins at stage 1, so overflow can appear
+from then on. Once the list has ended, busy falls and done is set at the
+first codeword boundary at stage 1 at which no event read from the table
+waits for a later codeword. Entries that were skipped at the end of the list
+(late, or a fifth for one codeword) do not hold it back.
+
+STOP while injection runs, a loss of lock, a write of ALIGN and a rate change
+end the injection with aborted set and done left at 0. STOP while no
+injection runs is ignored. A write with both START and STOP acts as START
+alone while no injection runs, and as STOP alone while one runs.
+
+STOP lets the current codeword finish with all of its events. A loss of lock,
+a write of ALIGN or a rate change ends the injection in the cycle in which
+the lane's aligner acts on it. Receive words that have reached stage 1 by
+then keep their events, and later words get none. A codeword that the end
+cuts can therefore leave with the events of its earlier words only, and
+without the parity change of its type 0 events. A rate change acts once the
+delay lines are empty, so it cuts only a codeword whose last words were
+never received.
 
 In Gen 3 the injector passes over trit entries as if they were not in the
 table. They do not count toward the four events of a codeword, never set

@@ -163,7 +163,10 @@ Gen 3 was selected.
   stages), every AHB-Lite access that needs the datapath (all registers from
   0x1000, the pattern tables and the capture windows) gets ERROR, and a
   transfer that is waiting for the datapath ends with ERROR. The hclk capture
-  flags are cleared and STATUS.config_lost is set.
+  flags are cleared and STATUS.config_lost is set. In Gen 3 the slave can see
+  the reset before the clk_dp domain enters it, so a write that ends with
+  ERROR this way may or may not have taken effect. This matters for the
+  pattern tables, which keep their contents through the reset.
 
 The minimum length of 32 ns covers, in the worst case of Gen 3, four clk_g3
 cycles for the clk_dp synchronizer and reset edge (6.4 ns), the mux switch to
@@ -380,6 +383,20 @@ word after dp_resetn, a rate change or a write of ALIGN.
 
 Unlocking aborts injection (INJ_STATUS.aborted).
 
+The aligner decides on a codeword four cycles after the receive word that
+completes it is sampled. For a word sampled at the end of cycle t, locked and
+the offset change at the end of cycle t + 4, and a slip moves the position of
+every word sampled from the end of cycle t + 5 on. ALIGN_STATUS shows the
+decision from cycle t + 5, and bit 54 of the capture words completed by
+receive words sampled at the end of cycle t + 2 or later.
+
+A restart drops the end of the old hunt. The aligned words that receive words
+sampled in its last three cycles would complete give no capture words, and
+a codeword that ends in one of them is not counted. In the new hunt's first
+aligned word, the bits that lie before stream bit 0 read 0. A codeword that
+began before stream bit 0 is not checked, and every codeword that begins at
+or after it is.
+
 The codeword position of a receive word is p = (b - o) mod n, where b is the
 stream number of its first bit and n the codeword length in bits. Its bits
 are codeword bits p to p + 43 (or p + 39), which run on into the next codeword
@@ -491,6 +508,10 @@ to capture.
 
 The syndrome is always taken on the received stream, so injected errors are
 never counted as link errors.
+
+A slip puts n + 1 bits into the codeword in which it takes effect, so they do
+not fill whole aligned words. The capture words of that codeword are not
+defined, and one word index can repeat.
 
 Rate change
 ~~~~~~~~~~~
