@@ -92,8 +92,7 @@
       "+test=hreset",
       "+test=dpreset",
       "+test=bothreset",
-      "+test=scan",
-      "+test=restart"
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

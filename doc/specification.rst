@@ -394,8 +394,9 @@ A restart drops the end of the old hunt. The aligned words that receive words
 sampled in its last three cycles would complete give no capture words, and
 a codeword that ends in one of them is not counted. In the new hunt's first
 aligned word, the bits that lie before stream bit 0 read 0. A codeword that
-began before stream bit 0 is not checked, and every codeword that begins at
-or after it is.
+began before stream bit 0 is not checked, and bit 56 of its last capture word
+is not defined. Every codeword that begins at or after stream bit 0 is
+checked.
 
 The codeword position of a receive word is p = (b - o) mod n, where b is the
 stream number of its first bit and n the codeword length in bits. Its bits

@@ -160,13 +160,50 @@ ci: ci-model
 	signoff validate $(SPARES_SIGNOFF_CONFIG)
 	signoff validate $(REVISION_CONFIG)
 	$(MAKE) revision-source
-	$(MAKE) -j3 ci-bench ci-bench-revision ci-flow-early
+	$(MAKE) -j5 ci-bench ci-bench-revision ci-flow-early restart-bench restart-bench-before-mend
 
 # The revision's patched RTL and bench, beside the frozen ones
 ci-bench-revision:
 	mkdir -p $(CI_DIR)
 	signoff run $(REVISION_CONFIG) -D design_json=$(REVISION_DIR)/design.json --only lock,design,bench \
 	  --out $(CI_DIR)/bench_revision
+
+# The hunt restart run through sign-off's bench check, beside the scan run
+# for the scan clock, and the same on the RTL before the aligner mend, where
+# it must fail on the restart checks of both cases in both generations
+RESTART_DIR ?= build/restart_bench
+RESTART_RUNS = +test=restart +test=scan
+
+.PHONY: restart-bench restart-bench-before-mend
+restart-bench:
+	rm -rf $(RESTART_DIR)/source
+	mkdir -p $(RESTART_DIR)/source
+	cp -r rtl tb $(RESTART_DIR)/source/
+	python3 scripts/patched_design.py --design $(DESIGN_JSON) --source $(RESTART_DIR)/source \
+	  --runs $(RESTART_RUNS) --out $(RESTART_DIR)/design.json
+	signoff run signoff/rangeley_eia_bench.toml -D design_json=$(RESTART_DIR)/design.json \
+	  --only lock,design,bench --out $(RESTART_DIR)/signoff
+
+restart-bench-before-mend:
+	rm -rf $(RESTART_DIR)/before_mend
+	mkdir -p $(RESTART_DIR)/before_mend
+	cp -r rtl tb $(RESTART_DIR)/before_mend/
+	patch -d $(RESTART_DIR)/before_mend -p0 --no-backup-if-mismatch < tests/cases/aligner_before_mend.patch
+	python3 scripts/patched_design.py --design $(DESIGN_JSON) --source $(RESTART_DIR)/before_mend \
+	  --runs $(RESTART_RUNS) --out $(RESTART_DIR)/before_mend/design.json
+	status=0; signoff run signoff/rangeley_eia_bench.toml -D design_json=$(RESTART_DIR)/before_mend/design.json \
+	  --only design,bench --out $(RESTART_DIR)/before_mend/signoff || status=$$?; \
+	test $$status -eq 1 || { echo "restart-bench-before-mend: signoff exited $$status, not 1"; exit 1; }
+	grep -q '^BENCH PASS' $(RESTART_DIR)/before_mend/signoff/bench/run.test=scan.log
+	grep -q '^BENCH FAIL' $(RESTART_DIR)/before_mend/signoff/bench/run.test=restart.log
+	grep 'Gen [34] round [0-9]* (.*): \(PASS\|FAIL\)' $(RESTART_DIR)/before_mend/signoff/bench/run.test=restart.log
+	for gen in 'Gen 4' 'Gen 3'; do \
+	  grep -q "$$gen round [0-9]* (ALIGN write, start 0): FAIL" $(RESTART_DIR)/before_mend/signoff/bench/run.test=restart.log \
+	    || { echo "restart-bench-before-mend: $$gen, case 1 did not fail"; exit 1; }; \
+	  test $$(grep -c "$$gen round [0-9]* (capture, .*): FAIL" $(RESTART_DIR)/before_mend/signoff/bench/run.test=restart.log) -eq 4 \
+	    || { echo "restart-bench-before-mend: $$gen, case 2 did not fail in all 4 rounds"; exit 1; }; \
+	done
+	@echo "restart-bench-before-mend: the restart run failed on both cases in both generations, as it must"
 
 .PHONY: ci-flow-early
 ci-flow-early: ci-flow

@@ -118,6 +118,17 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "AHB-Lite inputs that the slave does not need: every transfer is single and unprotected, and htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
 
+# Hunt restart run
+# design.json already holds the twelve bench runs that sign-off allows, so
+# the restart test runs as a bench of its own. Coverage and mutants run it
+# (with no mutant on, every run must pass); the bench and gatesim checks and
+# the release bars do not.
+[[extra_bench]]
+top = "rangeley_eia_tb"
+files = ["tb/rangeley_tb_pkg.sv", "tb/rangeley_eia_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=restart"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
