@@ -1674,10 +1674,13 @@ that the decode of 0x0004 already uses, and the four read data nets.
    * - B
      - ao21, ao22
      - read data [2] and [3], as in group A
+   * - B
+     - inv0
+     - a3 from the QN of address[3], where a3 itself is routed on M5 or above
 
 Each bit's value is the A2 pin of its AO21 or AO22: on the group's low net
 for 0, on the group's xnor0 output for 1. Release 2.3 ties bit 0 high and
-bits 1 to 3 low. Group B's xnor0 stays a spare until one of its bits is set.
+bits 1 to 3 low, and release 3.0 ties bit 1 high and the others low. Group B's xnor0 stays a spare until one of its bits is set.
 The field counts to 15, and bits 0 and 1 are tied in group A and bits 2 and
 3 in group B, so a revision that changes bits of both halves (3 to 4, say)
 changes ties in both groups.
@@ -1693,8 +1696,11 @@ nand1 and inv1. route-09 needs both: bit 0 at the AO21 in u_hclk_registers
 and bit 1 at the slave's AO221 (runs/revision-01.rst). Reads of
 0x100C, 0x200C or 0x800C are not touched. The ECO finds each input by
 structure (the QN of address[k], the inverter after it, the inverter of a2
-in u_hclk_registers and the OR4 of a4 to a7) and stops if one is missing,
-not unique, or routed on M5 or above today.
+in u_hclk_registers and the OR4 of a4 to a7, whose inputs are compared ahead
+of any buffer that repair put on them) and stops if one is missing, not
+unique, or routed on M5 or above today. a3 runs to every lane's capture
+read, and in release 3.0 it reaches M6, so the ECO takes it from its flop's
+QN net through group B's inv0 instead.
 
 The two groups are the complete free groups nearest to the cells that drive
 and take the four read data nets. The added logic is three gate levels on

@@ -45,6 +45,16 @@ proc driven_by {net masters {scope ""}} {
   return [lindex $found 0]
 }
 
+# The net ahead of any buffers that repair added
+proc unbuffered {net} {
+  set driver [driver_of $net]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $net]
+  }
+  return $net
+}
+
 proc driver_of_inst {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -96,19 +106,26 @@ foreach bit {2 3 4 5 6 7} {
 
 # Decode inputs in the hclk registers
 # not_a2 is the inverter of a2 there, and upper the OR of a4 to a7 that the
-# decode of 0x0004 uses.
+# decode of 0x0004 uses. Repair can put a buffer on any address bit ahead of
+# the OR, so its inputs are compared ahead of buffers.
 set not_a2 [driven_by $address(2) {INV} u_hclk_registers/]
 set upper {}
-foreach iterm [loads_of $address(4)] {
-  set inst [$iterm getInst]
-  if {![string match OR4* [[$inst getMaster] getName]]} {
-    continue
+set address_bits [lsort [list [$address(4) getName] [$address(5) getName] [$address(6) getName] [$address(7) getName]]]
+set candidates {}
+foreach bit {4 5 6 7} {
+  foreach iterm [loads_of $address($bit)] {
+    set inst [$iterm getInst]
+    if {[string match OR4* [[$inst getMaster] getName]] && $inst ni $candidates} {
+      lappend candidates $inst
+    }
   }
+}
+foreach inst $candidates {
   set inputs {}
   foreach pin {A B C D} {
-    lappend inputs [[[$inst findITerm $pin] getNet] getName]
+    lappend inputs [[unbuffered [[$inst findITerm $pin] getNet]] getName]
   }
-  if {[lsort $inputs] eq [lsort [list [$address(4) getName] [$address(5) getName] [$address(6) getName] [$address(7) getName]]]} {
+  if {[lsort $inputs] eq $address_bits} {
     lappend upper [[driver_of_inst $inst] getNet]
   }
 }
@@ -166,14 +183,23 @@ foreach bit {0 1 2 3} {
   }
   puts "revision: read data bit $bit taken at $where ([$tap($bit) getName]), since [$net getName] reaches M5"
 }
-set tapped [list $not_a2 $upper $address(3) $tap(0) $tap(1) $tap(2) $tap(3)]
+# a3 runs to every lane and can reach M5. Then it is taken from its flop's
+# QN net instead, through an inverter of the second group.
+set a3_local [expr {[top_layer_of $address(3)] > 4}]
+if {$a3_local} {
+  set a3_source $inverted(3)
+  puts "revision: a3 taken from [$inverted(3) getName] through an inverter, since [$address(3) getName] reaches M5"
+} else {
+  set a3_source $address(3)
+}
+set tapped [list $not_a2 $upper $a3_source $tap(0) $tap(1) $tap(2) $tap(3)]
 if {[llength $gated]} {
   lappend tapped $register_select
 }
 foreach net $tapped {
   check_layers $net
 }
-puts "revision: a3 [$address(3) getName], not a2 [$not_a2 getName], a4 to a7 [$upper getName]"
+puts "revision: a3 [$a3_source getName], not a2 [$not_a2 getName], a4 to a7 [$upper getName]"
 
 # Spare groups
 # A group is free when all eleven cells are there, no output drives a net
@@ -284,7 +310,14 @@ set select [new_net revision_select]
 connect $group_a nor0 A $not_a2
 connect $group_a nor0 B $upper
 connect $group_a nor0 Y $decode
-connect $group_a nand0 A $address(3)
+if {$a3_local} {
+  set a3 [new_net revision_a3]
+  connect $group_b inv0 A $a3_source
+  connect $group_b inv0 Y $a3
+} else {
+  set a3 $address(3)
+}
+connect $group_a nand0 A $a3
 connect $group_a nand0 B $decode
 connect $group_a nand0 Y $select_n
 connect $group_a inv0 A $select_n
@@ -395,6 +428,9 @@ if {[llength $gated]} {
 }
 foreach role {ao21 ao22} {
   puts $file ${group_b}_$role
+}
+if {$a3_local} {
+  puts $file ${group_b}_inv0
 }
 foreach letter {A B} {
   if {[info exists high($letter)]} {

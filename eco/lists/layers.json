@@ -3,32 +3,32 @@
  "database": "the spares database (build/spares/eco.odb)",
  "layers": {
   "M1": {
-   "shapes": 301204,
-   "digest": "5f6fb652235757e4f72dc4f61d581b72a15e5d56aff909185209d44427892dc0"
+   "shapes": 303627,
+   "digest": "0f65b3b76c1c3ffc611012651e11535166c4e05176ad62591f577da1fecca05c"
   },
   "M2": {
-   "shapes": 1282777,
-   "digest": "552e00ee4485e61a858b3243ea0ee8bc2af7df5cc4d86a8283200ac9e6d6b72c"
+   "shapes": 1291835,
+   "digest": "aa60b8606e3142a1d5130edecb4e50e67d732b24a20c0603f4e5512b0debd80e"
   },
   "M3": {
-   "shapes": 1050536,
-   "digest": "92ce64210b270e98cd06842aef4c9ad539de51990dd987f1cd8cd45d4c0c9538"
+   "shapes": 1058005,
+   "digest": "85e5025f5863c4f9ff8db861f9f2952635bc7a11945f2ffe77f281d45113828e"
   },
   "M4": {
-   "shapes": 237848,
-   "digest": "b6fb6afba6be656e25ccf312ed074db44d21d65a95fbad582bcccf7c7fa20612"
+   "shapes": 240891,
+   "digest": "095828b91bac4a0c5bbcd7c5119677dcdfcb90b521d9d1ed8bc2e6d86473d5e4"
   },
   "M5": {
-   "shapes": 69492,
-   "digest": "21884ee4fff8495679ed73485d4b383f554951639df26cd8a4c08e4d39f0ec1e"
+   "shapes": 71990,
+   "digest": "8167f6b1c430f9280ce6a4e06fbb7bc642d95252edf4f214fc54333c26466308"
   },
   "M6": {
-   "shapes": 17094,
-   "digest": "5a8a3827e52da38b98a25349aa51eea5c7557400949cc1c860365df415d67ee0"
+   "shapes": 18124,
+   "digest": "9da301099db8b7cbe54aa7e37b86c2c69850b8c6726780b3b1b69d165c84c0ce"
   },
   "M7": {
-   "shapes": 6534,
-   "digest": "597183e9a9f10f594f62fa13b7f5b2b80752ba2b4cf8c3e16dc01028bb003cc9"
+   "shapes": 6740,
+   "digest": "cc6a21fafadb52bef3b0dea1309bfdebabee28f30487077bbc983834540e8106"
   },
   "M8": {
    "shapes": 3685,
@@ -39,28 +39,28 @@
    "digest": "3de1642ce4aad427684a22703f01c6ae3afe6f0057edce6d0eae856a7fdfec48"
   },
   "V1": {
-   "shapes": 298285,
-   "digest": "0905401c489876f225ce670fbfca297baa9ea0d477e1dd8ef61c90330610f8ff"
+   "shapes": 300708,
+   "digest": "51257e312f68bd51ece2eef39fd123462da1360ec87ffb1db61d5d6af459bfeb"
   },
   "V2": {
-   "shapes": 547135,
-   "digest": "875b6ac094121e00b8faa3dddd18b4358a5d77bf17e7b12934c58359120a1d05"
+   "shapes": 550901,
+   "digest": "92c79229a938472e3b3c14c29b4b92eb5a5e19e22e293198b4c863af902364c2"
   },
   "V3": {
-   "shapes": 120793,
-   "digest": "313ca9a013d07b0c6b2dbee26fc4311683216788a8871c3c170bb1789663f118"
+   "shapes": 121647,
+   "digest": "3ae2cb60b5d4500a606f6340235154ff4c491feaed7357aa24e18f98b60f8e33"
   },
   "V4": {
-   "shapes": 45023,
-   "digest": "eb2eb00f827ed2db9ccc7b00ab5a4e14d862a7400b32ddf5724db01215bcc569"
+   "shapes": 46054,
+   "digest": "0c579eb880db1d5502c95e0b5cd1e6a9445e4afc4491888c395426dcc33619d3"
   },
   "V5": {
-   "shapes": 9641,
-   "digest": "01360ebb8dc041f489727a15fdbcd7518bd891aea5950139a6406b0080cac7b4"
+   "shapes": 10179,
+   "digest": "ee13322b537a515cd32fb03642ad87bc431faf686c9d74bfd5de8bfd236d61e9"
   },
   "V6": {
-   "shapes": 3508,
-   "digest": "6a1dc8b01b5617b08754e6201fa059c1084263a2c3bb9bdae7c6f5e2ef9793f5"
+   "shapes": 3647,
+   "digest": "504940ffd81d60e72947e94b9bfd868917c1ac5691b425eb316d68094e2e0786"
   },
   "V7": {
    "shapes": 2420,
