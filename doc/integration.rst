@@ -37,16 +37,22 @@ since the hold ECOs now route their own nets with every other net held.
 These databases equal route-08's up to global placement, so the outline,
 pins, pin order and power grid are the same.
 
-Release 3.0, in progress, is a new set of base layers with the same
-function, outline, pins, pin order and macro places as release 2.3. Each of
-the 36 macro clock pins gets its own clock gate, placed beside the pin, so
-the macros' clock power falls from about 71 mW to a few milliwatts on the
-gen4 workload, and REVISION reads 2. For the chip, the power figures and
-the drop map change, the timing views must be written again from release
-3.0's database (the macro clocks arrive through the gates, and every path
-inside the block is routed anew), and the hand-off LEF is to be identical
-to release 2.3's, which a cmp of the two files must show. Until release 3.0
-is signed off, the figures below are release 2.3's.
+Release 3.0 is a new set of base layers with the same function, outline,
+pins, pin order and macro places as release 2.3. Each of the 36 macro clock
+pins gets its own clock gate, placed beside the pin, and REVISION reads 2.
+It also mends the codeword aligner at a hunt restart: the first whole
+codeword after a write of ALIGN, a rate change or dp_resetn is now checked
+and counted, and no capture word mixes bits of two hunts (the
+specification, "Codeword alignment"). Nothing changes at the ports outside
+those restarts. Run route-13 signed off its four databases
+(runs/route-13.rst). Sign-off's power on the gen4 workload at TT is
+91.5 mW against release 2.3's 161.2 mW, and static IR drop 1.85% on VDD
+and 1.98% on VSS. For the chip, the power figures and the drop map change,
+the timing views must be written again from release 3.0's database (the
+macro clocks arrive through the gates, and every path inside the block is
+routed anew), and the hand-off LEF is to be identical to release 2.3's,
+which a cmp of the two files must still show. Release 3.0 is not yet
+released (``make release``), so the figures below are release 2.3's.
 
 Hand-off views
 --------------

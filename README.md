@@ -29,12 +29,13 @@ review table is [doc/design_review.rst](doc/design_review.rst). The RTL was
 frozen at commit d5a2fdb up to release 2.3. The freeze was lifted for release
 3.0's clock gates on the 36 SRAM clock pins, because about 71 mW of release
 2.3's 161.2 mW went to macro clock edges that do no work (doc/specification.rst,
-"Clock gates on the SRAM clocks"), and the RTL is frozen again at commit
-cd2ab3f.
+"Clock gates on the SRAM clocks"), and the RTL was frozen again at commit
+cd2ab3f. It was lifted once more for the mend of the codeword aligner at a
+hunt restart, and the RTL is frozen at commit 042d5d6.
 
 ## Status
 
-### Release 3.0: SRAM clock gates (in progress, not signed off)
+### Release 3.0: SRAM clock gates and the aligner mend (run route-13)
 
 Release 3.0 is the block's first full-layer respin: the same function,
 outline, pins, pin order and macro places as release 2.3, with a clock gate
@@ -47,56 +48,76 @@ stage feeds it in place of release 2.3's leaf buffer. REVISION reads 2
 at most 125 mW on sign-off's power figure (gen4 workload at TT), against
 161.2 mW in release 2.3 (route-11).
 
-Done so far, at commit cd2ab3f for the RTL:
+Release 3.0 also carries the mend of the codeword aligner at a hunt restart
+(commit 042d5d6). Before it, the codeword that begins in the first receive
+word after a write of ALIGN, a rate change or dp_resetn was never checked,
+and the capture words around a restart under traffic held bits of the other
+hunt. Every release up to 2.3 has both faults. The restart run of the bench
+(`+test=restart`) fails on the RTL before the mend in both cases and both
+generations and passes on the mended RTL (`make restart-bench-before-mend`,
+`make restart-bench`). Sign-off allows twelve bench runs and design.json has
+twelve, so the restart run is an extra bench of every sign-off
+configuration: sign-off's coverage and mutants checks run it, and its bench
+and gatesim checks and the release bars do not. The mend came after
+route-12's layout, so release 3.0 was laid out again from synthesis in run
+route-13 (runs/route-13.rst), stage by stage in a clone of commits 042d5d6
+to f2ef418, with the flavour swaps, the hold ECO and the spares hold pass
+timed on its own routing. `make lists-record` wrote release 3.0's change
+lists and base-layer record from it (eco/lists, commit f2ef418), and `make
+signoff` now replays them.
 
-- The locked bench passes 18 of 18 runs on the gated RTL; coverage and
-  mutants pass (signoff run --only lock,design,bench,mutants,coverage):
-  29 of 30 caught (2 others proved equivalent) and 18 of 20 control
-  mutants (1 proved equivalent). One survivor sits on a new enable:
+![Release 3.0, run route-13's revision database: cells coloured by lane and shared logic, the 36 SRAM clock gates as cyan squares beside their macros, spare groups in red, the revision's two groups in green, the hold ECOs' delay cells in magenta](runs/route-13-map.png)
+
+The picture is build/revision/eco_map.png of route-13 (flow/layout_map.py).
+Figures of route-13, at commit f2ef418 (runs/signoff.csv holds each
+configuration's):
+
+| Check | Release database | Hold ECO | Spares | Revision |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | SIGNOFF PASS (29) |
+| Setup at SS, gen4 | +5.7 ps | +5.7 ps | +8.1 ps | +8.1 ps |
+| Hold, worst mode and corner | +6.2 ps (before the ECO) | +12.0 ps | +12.0 ps | +12.0 ps |
+| power_mw, gen4 workload at TT (goal 125) | 91.5 | 91.5 | 91.8 | 91.8 |
+
+- Power falls from 161.2 mW (release 2.3) to 91.5 mW; static IR drop is
+  1.85% on VDD and 1.98% on VSS (2.80% and 2.84% in release 2.3). Setup
+  at SS is +265.1 ps in gen3 and +620.6 ps in shift on the release
+  database. Sign-off's clocks check reads clk_dp skew 64.7 ps and clock pin
+  slew 40.4 ps at TT.
+- The hold ECO put in 54 delay cells, the spares ECO 110 groups of 11
+  cells (1,210) and its hold pass one delay cell. `make base-layers` passed
+  against the new record (226,685 instances, digest 2a606a3e...), and
+  `make base-layers-bad` failed with a delay cell moved, as it must.
+- The revision used spare_g074 and spare_g056 and routed 48 nets on M2 to
+  M4 with every other net held. Its ECO needed two mends to find its inputs
+  on this routing (a repair buffer on a4, and a3 routed on M6), both in
+  eco/revision.tcl (commit f2ef418).
+- The project's checks on the revision database passed: floorplan check,
+  spare check and its bad input, scan shift through 16 chains, and the
+  four-state simulations of both netlists. The clock check on the revision's parasitics gives clk_dp skew
+  73.1 ps at SS, insertion at most 336.5 ps, the PHY registers' gen4 and
+  gen3 insertion 5.2 ps apart and SLVT 15.6%, and the Liberty views of the
+  revision database read back in 144 group checks within 2.1 ps.
+- Coverage 99.2% of lines and 99.6% of branches; mutants 29 of 30 and 18 of
+  20 caught. Survivors 100 and 106 are the two control mutants of earlier
+  releases (below). Survivor 22 sits on a new enable:
   u_lane[2].u_capture_bank[0].u_read_gate's ENA stuck at 1, which only adds
   read clock edges while ren_in is low. No port can show it, and sign-off's
   proof did not decide within its time limit, nor did its set-aside
-  analysis replace it. It stays listed as a survivor; the bars pass.
-- Release 2.3's change lists are removed, since they belong to release
-  2.2's routing; release 3.0's build times its own flavour swaps, hold ECO
-  and spares hold pass until `make lists-record` writes its lists. The
-  base-layer record (eco/lists/base_layers.txt, layers.json) is still
-  release 2.2's, so `make signoff` fails its base-layer check until 3.0's
-  record is committed.
+  analysis replace it, so it stays listed as a survivor; the bars pass.
 
-- Run route-12 (runs/route-12.rst, not a clean `make signoff`) built
-  release 3.0's release database stage by stage, with the flavour swaps
-  and hold ECO timed on its own routing. All 36 gates sit 1.26 to 2.35 um
-  from their pins. On the tree's estimates clk_dp skew is 62.9 ps at SS
-  (macro pins included), insertion at most 333.9 ps, the PHY registers'
-  gen4 and gen3 insertion 3.8 ps apart, SLVT 14.8%. Global routing had no
-  overflow, and detailed routing ended with 0 violations after 98 minutes
-  (34.1 GB at the peak). runs/route-12-map.png draws that release
-  database with the 36 SRAM clock gates marked (flow/layout_map.py).
-- Sign-off's run on that release database (signoff/rangeley_eia.toml)
-  passed lock, placement, size, structure, design, grid, crossings, equiv,
-  lvs, parasitics, electrical, slack, corners, macros, clocks (clock pin
-  slew at TT included), exceptions and sdc before this commit, with
-  setup at +8.5 ps in gen4 at SS, +273.8 ps in gen3 and +555.7 ps in shift,
-  and hold at +2.1 ps at FF before the hold ECO (release 2.3's release
-  database: +5.4 ps). Its other checks, the power figure among them, had
-  not ended; see runs/route-12.rst for where it stood.
-- The hold ECO, timed on route-12's routing, put in 55 delay cells for the
-  55 endpoints under 12 ps in some mode and corner (release 2.3: 142).
+Open for release 3.0: `make release` on the revision configuration was not
+run; the breakdown of release 2.3's power by group on its revision database
+from sign-off's own power run, with the passthrough run
+(runs/power-01.rst); one `make signoff` from a clean checkout that replays
+the committed lists, with its time against the 5 hours; the hand-off LEF
+compared with release 2.3's by cmp; and doc/integration.rst's figures.
+route-12 (runs/route-12.rst), release 3.0's first build before the mend, is
+replaced by route-13.
 
-Open for release 3.0: the breakdown of release 2.3's power by group on its
-revision database (runs/power-01.rst, with the passthrough run from
-signoff/rangeley_eia_passthrough.toml), the spares and revision databases
-and the change lists that `make lists-record` writes from them, one `make
-signoff` from a clean checkout with SIGNOFF PASS on the four configurations
-within 5 hours, the power goal, the LEF compared with release 2.3's by cmp,
-`make release`, doc/integration.rst's figures, and the run records. On this
-session's host the stages ran about twice as slowly as in route-11
-(detailed routing 98 minutes against 35.5), so the 5 hours of `make
-signoff` are at risk on such a host.
-
-Release 2.3 stays the release of record until then. It rebuilds from its
-own commit: `git checkout 962628f; make signoff` (runs/route-11.rst).
+Release 2.3 stays the release of record until release 3.0 is released. It
+rebuilds from its own commit: `git checkout 962628f; make signoff`
+(runs/route-11.rst), with the aligner faults that this release mends.
 
 ### Release 2.3: metal revision 1 (run route-11, SIGNOFF PASS)
 
@@ -154,9 +175,9 @@ same kind of machine (detailed routing 57 minutes, with identical
 results), where the same schedule would have taken about 4 hours
 40 minutes; the margin under 5 hours depends on the host.
 
-The figures of this section come from route-11, at commit 962628f, and
+The figures of this section come from route-11, at commit 962628f, whose
 runs/signoff.csv holds its four configurations' figures (the same as
-route-10's). The table below gives the targets for release 2.3.
+route-10's; from commit f2ef418 on the file holds route-13's). The table below gives the targets for release 2.3.
 
 | Target | Required | Measured (route-11, revision database) |
 |---|---|---|
@@ -238,8 +259,8 @@ spares database passed: no cell added, removed, moved or resized.
 
 The figures below come from route-08's sign-off of the spares database, at
 commit a6bae4d, unless the row says otherwise; those of release 2.2 as
-route-10 and route-11 rebuilt it are in runs/signoff.csv (rangeley_eia_spares)
-and runs/route-11.rst. Later commits add records,
+route-10 and route-11 rebuilt it are in runs/signoff.csv at commit 962628f
+(rangeley_eia_spares) and runs/route-11.rst. Later commits add records,
 the spare-fix simulation (called from `make ci`) and a DRC window count, and
 change no script or recipe that `make signoff` runs.
 
@@ -326,9 +347,27 @@ committed change lists (route-10), and release 2.3, metal revision 1: one
 `make signoff` from a clean checkout in 3 hours 16 minutes with SIGNOFF PASS
 for all four configurations and the base-layer check passing, and `make
 release` on the revision configuration with SIGNOFF PASS (route-11, commit
-962628f; masks M1 to M4 and V1 to V3).
+962628f; masks M1 to M4 and V1 to V3). Also closed: the mend of the codeword
+aligner at a hunt restart with its bench run, and release 3.0's four
+databases with SIGNOFF PASS on all four configurations, the 125 mW power
+goal met (91.5 mW) and the base-layer check against 3.0's record (route-13,
+commit f2ef418).
 
 Open, or known and left as it is:
+
+- Release 3.0 is signed off but not released: `make release` was not run,
+  no clean `make signoff` has replayed its lists (so its 5 hours are not
+  measured), its hand-off LEF has not been compared with release 2.3's by
+  cmp, and release 2.3's power breakdown by group from sign-off's own power
+  run is still to be made (runs/power-01.rst).
+- Sign-off allows twelve bench runs, so the hunt restart run is an extra
+  bench: sign-off's coverage and mutants checks run it, `make
+  restart-bench` puts it through the bench check, and neither sign-off's
+  gatesim nor the release bars run it. On the netlists the mend stands
+  through the equivalence checks alone.
+- The restart test's setup of an ALIGN round repeats in two of its tasks
+  (restart_align_round and restart_bad_round, found by the duplicates
+  tool); left as it is, since the sign-offs ran on that bench.
 
 - Hold at FF is +10.6 ps on release 2.3 (route-11), 0.6 ps above the
   10 ps goal, with no endpoint under it: the thinnest margin of the
@@ -446,7 +485,7 @@ The flow needs the machine's EDA installation and nothing from the network:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the revision's patched bench beside it, the model's tests, the spare-fix simulation and its bad input, the flow through placement with its checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage, the revision's patched bench beside it, the hunt restart run through sign-off's bench check and its failure on the RTL before the aligner mend, the model's tests, the spare-fix simulation and its bad input, the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair |
 | `make final` | clock tree, routing, the flavour swap ECO, the release database, netlist, DEF and GDS |
 | `make eco` | the hold ECO on the release database: count, delay cells, incremental routing, netlist, GDS, picture and the slack before and after (build/eco) |
@@ -456,6 +495,7 @@ The flow needs the machine's EDA installation and nothing from the network:
 | `make spares-trial` | a metal-only change on a copy of the spares database, and sign-off's frozen check with base_layers against it (build/spares_trial) |
 | `make revision` | metal revision 1 on the spares database: the patched RTL's synthesis, the REVISION logic from two spare groups, its own nets routed on M2 to M4 with every other net held, netlist, GDS, picture, timing and the layers it changed (build/revision) |
 | `make revision-check` | the spare check with the cells the revision uses, and the base-layer check of the revision's database |
+| `make restart-bench`, `make restart-bench-before-mend` | the hunt restart run (`+test=restart`, an extra bench of the sign-off configurations) through sign-off's bench check, and the same on a copy of the RTL before the aligner mend (tests/cases/aligner_before_mend.patch), where case 1 and every capture round must fail in both generations (run by `make ci`) |
 | `make revision-bench`, `make revision-bench-frozen-rtl` | the patched bench on the patched RTL, and on the frozen RTL, where it must fail on REVISION alone |
 | `make base-layers`, `make base-layers-bad` | the rebuilt spares database's base layers against eco/lists/base_layers.txt, and the same with one delay cell moved by a site, which must fail |
 | `make lists-record` | copies the change lists and the base-layer and routing-layer records of the databases just built into eco/lists, for a release to commit |
