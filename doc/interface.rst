@@ -271,7 +271,8 @@ Global, at 0x1000:
    * - 0x1000
      - RATE
      - RW
-     - [0] gen3: 0 Gen 4, 1 Gen 3 (0). A new value starts a rate change
+     - [0] gen3: 0 Gen 4, 1 Gen 3 (0). A new value starts a rate change.
+       Reads the value last written
    * - 0x1004
      - RATE_STATUS
      - RO
@@ -415,11 +416,14 @@ injection runs is ignored. A write with both START and STOP acts as START
 alone while no injection runs, and as STOP alone while one runs.
 
 STOP lets the current codeword finish with all of its events. A loss of lock,
-a write of ALIGN or a rate change ends the injection in the cycle in which
-the lane's aligner acts on it. Receive words that have reached stage 1 by
-then keep their events, and later words get none. A codeword that the end
-cuts can therefore leave with the events of its earlier words only, and
-without the parity change of its type 0 events. A rate change acts once the
+a write of ALIGN or a rate change ends the injection. After a loss of lock
+decided on a codeword that the receive word sampled at the end of cycle t
+completes, the words sampled up to the end of cycle t + 3 keep their events.
+After a write of ALIGN, every receive word of the old stream keeps its events
+but one sampled in the old hunt's last cycle (specification, "Codeword
+alignment"). Later words get none. A codeword that the end cuts can
+therefore leave with the events of its earlier words only, and without the
+parity change of its type 0 events. A rate change acts once the
 delay lines are empty, so it cuts only a codeword whose last words were
 never received.
 

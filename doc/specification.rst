@@ -523,7 +523,7 @@ A write of RATE with a new value starts this sequence in clk_dp:
 2. after 16 cycles the delay lines are empty and phy_tx valid is low;
 3. the gearboxes, aligners (to hunting at ALIGN.start), injectors (aborted
    if running) and stream bit counts are cleared;
-4. the rate register changes and the clock mux switches;
+4. RATE_STATUS[0] changes and the clock mux switches;
 5. after 16 cycles of the new clock the lanes take receive valid again.
 
 phy_tx valid stays low until the first word of the new generation reaches
