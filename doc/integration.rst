@@ -51,8 +51,9 @@ and 1.98% on VSS. For the chip, the power figures and the drop map change,
 the timing views must be written again from release 3.0's database (the
 macro clocks arrive through the gates, and every path inside the block is
 routed anew), and the hand-off LEF is to be identical to release 2.3's,
-which a cmp of the two files must still show. Release 3.0 is not yet
-released (``make release``), so the figures below are release 2.3's.
+which a cmp of the two files must still show. Release 3.0 passed ``make
+release`` (runs/release-3.0.rst), but that cmp has not been made, so the
+figures below are release 2.3's.
 
 Hand-off views
 --------------

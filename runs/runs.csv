@@ -67,3 +67,4 @@ route-10,2026-12-27,baa89d9 b23d20b 595f41f 8fd3f40,make signoff from a clean ch
 route-11,2026-12-27,962628f,release 2.3: one make signoff from a clean checkout in 3 h 16 min (exit 0): every database equal to route-10's; base layers equal to the record; SIGNOFF PASS on release (28) eco (29) spares (29) rev1 (29); project checks passed on the revision database; make release on rev1 SIGNOFF PASS (30); masks M1-M4 V1-V3,8.2,0.0,10.6,0,0,-,-
 route-12,2026-12-28,cd2ab3f 58dccef,release 3.0 first build (SRAM clock gates; lists timed): stage by stage to the release database and the hold ECO (55 cells); clock estimates after the tree skew 62.9 ps insertion 333.9 ps PHY match 3.8 ps SLVT 14.8%; 0 overflow; 0 router violations; signoff on the release database passed 13 checks incl. slack (54 of 54) before the session ended; power not yet read,8.5,0.0,2.1,0,0,21744,61
 route-13,2026-12-29,042d5d6 98de146 f2ef418,release 3.0 with the aligner mend: rebuilt from synthesis stage by stage (lists timed then recorded by make lists-record); 0 overflow; 0 router violations; 0 flavour swaps; hold ECO 54 cells; spares 110 groups + 1 hold cell; revision ECO mended twice (a4 buffer; a3 on M6); SIGNOFF PASS on release (28) eco (29) spares (29) rev1 (29); power 91.5 mW (2.3: 161.2); base layers equal to the new record; project checks passed; make release not run,8.1,0.0,12.0,0,0,21701,61
+release-3.0,2026-12-29,a9c4282 (databases of route-13),signoff --release on the revision configuration over route-13's revision database (SIGNOFF PASS 30; record 17 of 17 equal); nine more DRC draws passed (240 of 400 windows),8.1,0.0,12.0,0,0,21701,61

@@ -106,16 +106,23 @@ configuration's):
   proof did not decide within its time limit, nor did its set-aside
   analysis replace it, so it stays listed as a survivor; the bars pass.
 
-Open for release 3.0: `make release` on the revision configuration was not
-run; the breakdown of release 2.3's power by group on its revision database
-from sign-off's own power run, with the passthrough run
+**`make release` on route-13's revision database gave SIGNOFF PASS, 30
+passed under the release bars** (runs/release-3.0.rst): on 2026-12-29, in
+a clone of commit a9c4282 whose build folder held route-13's databases,
+36 minutes 46 seconds, every figure equal to route-13's record. Nine more
+DRC draws on its GDS passed (240 of 400 windows with the run's own).
+
+Open for release 3.0: the breakdown of release 2.3's power by group on its
+revision database from sign-off's own power run, with the passthrough run
 (runs/power-01.rst); one `make signoff` from a clean checkout that replays
 the committed lists, with its time against the 5 hours; the hand-off LEF
 compared with release 2.3's by cmp; and doc/integration.rst's figures.
 route-12 (runs/route-12.rst), release 3.0's first build before the mend, is
 replaced by route-13.
 
-Release 2.3 stays the release of record until release 3.0 is released. It
+Release 2.3 stays the release of record for chip integration until release
+3.0's hand-off LEF has been compared with it and doc/integration.rst gives
+release 3.0's figures. It
 rebuilds from its own commit: `git checkout 962628f; make signoff`
 (runs/route-11.rst), with the aligner faults that this release mends.
 
@@ -355,11 +362,12 @@ commit f2ef418).
 
 Open, or known and left as it is:
 
-- Release 3.0 is signed off but not released: `make release` was not run,
-  no clean `make signoff` has replayed its lists (so its 5 hours are not
-  measured), its hand-off LEF has not been compared with release 2.3's by
-  cmp, and release 2.3's power breakdown by group from sign-off's own power
-  run is still to be made (runs/power-01.rst).
+- Release 3.0 passed `make release` on route-13's databases, which were
+  built stage by stage; no clean `make signoff` has replayed its lists (so
+  its 5 hours are not measured), its hand-off LEF has not been compared
+  with release 2.3's by cmp, doc/integration.rst still gives release 2.3's
+  figures, and release 2.3's power breakdown by group from sign-off's own
+  power run is still to be made (runs/power-01.rst).
 - Sign-off allows twelve bench runs, so the hunt restart run is an extra
   bench: sign-off's coverage and mutants checks run it, `make
   restart-bench` puts it through the bench check, and neither sign-off's
