@@ -127,12 +127,14 @@ $(BUILD_DIR)/7_route.spef: $(BUILD_DIR)/7_route.odb flow/extract.tcl flow/load.t
 eco_session = ECO_STEP=$(1) ECO_CORNER=$(2) SDC_FILE=constraints/$(3).sdc $(OPENROAD) flow/eco.tcl 2>&1 \
   | tee $(LOGS)/8_eco_$(1)_$(3)_$(2).log
 
-# A committed swap list is taken as it stands, without timing.
+# A committed swap list is taken as it stands, without timing. A list with
+# no swaps (release 3.0's) leaves grep with status 1; status 2, a list that
+# cannot be read, still stops the build.
 SWAP_LIST ?= $(wildcard eco/lists/flavour_swaps.txt)
 
 ifneq ($(SWAP_LIST),)
 $(BUILD_DIR)/8_eco_swaps.txt: $(BUILD_DIR)/7_route.odb $(SWAP_LIST)
-	grep -v '^#' $(SWAP_LIST) > $@
+	grep -v '^#' $(SWAP_LIST) > $@ || test $$? -eq 1
 else
 $(BUILD_DIR)/8_eco_swaps.txt: $(BUILD_DIR)/7_route.odb $(BUILD_DIR)/7_route.spef flow/eco.tcl flow/load.tcl \
     constraints/gen4.sdc constraints/shift.sdc constraints/common.tcl $(BUILD_DIR)/eco.settings
